@@ -1,0 +1,366 @@
+-- Resequencer message model
+
+const
+  LINKS: 2;
+  WINDOW: 4;
+  MODULUS: 16;
+  HALF: 8;
+  FRAGMENTS: 20;
+  DEPTH: 2;
+  LINE_LOSSES: 2;
+
+type
+  link_t: 0..LINKS-1;
+  seq_t: 0..MODULUS-1;
+  slot_t: 0..WINDOW-1;
+  fragment_t: 0..FRAGMENTS-1;
+  number_t: 0..FRAGMENTS+WINDOW;
+  fate_t: enum { UNSENT, IN_FLIGHT, DROPPED, IN_WINDOW, RELEASED, REJECTED };
+
+  channel_t: record
+    count: 0..DEPTH;
+    item: array[0..DEPTH-1] of fragment_t;
+  end;
+
+  slot_entry_t: record
+    valid: boolean;
+    fragment: fragment_t;
+  end;
+
+var
+  -- peer and lines
+  next_send: 0..FRAGMENTS;
+  line_losses: 0..LINE_LOSSES;
+  channel: array[link_t] of channel_t;
+
+  -- resequencer state
+  learning: boolean;
+  expected: seq_t;
+  window: array[slot_t] of slot_entry_t;
+  ahead: array[link_t] of boolean;
+  ahead_slot: array[link_t] of slot_t;
+  flush: boolean;
+  newest: seq_t;
+  newest_link: link_t;
+  resync_pending: boolean;
+
+  -- checker state
+  fate: array[fragment_t] of fate_t;
+  lost: array[fragment_t] of boolean;
+  expected_number: number_t;
+  epoch_start: fragment_t;
+
+function window_empty(): boolean;
+begin
+  return forall s: slot_t do !window[s].valid end;
+end;
+
+function all_ahead(): boolean;
+begin
+  return forall l: link_t do ahead[l] end;
+end;
+
+function beyond(fragment: fragment_t): boolean;
+var
+  distance: seq_t;
+begin
+  distance := (fragment % MODULUS + MODULUS - expected) % MODULUS;
+  return distance >= WINDOW & distance < HALF;
+end;
+
+-- Oldest number that the resequencer can still meet
+function floor(): number_t;
+var
+  oldest: number_t;
+begin
+  oldest := next_send;
+  if !learning & expected_number < oldest then
+    oldest := expected_number;
+  endif;
+  for l: link_t do
+    if channel[l].count > 0 & channel[l].item[0] < oldest then
+      oldest := channel[l].item[0];
+    endif;
+  endfor;
+  return oldest;
+end;
+
+-- Forget what no later step can look at
+procedure forget();
+var
+  oldest: number_t;
+begin
+  oldest := floor();
+  for f: fragment_t do
+    if f < oldest then
+      undefine fate[f];
+      lost[f] := false;
+    endif;
+  endfor;
+  if !isundefined(epoch_start) then
+    if epoch_start <= oldest then
+      undefine epoch_start;
+    endif;
+  endif;
+end;
+
+-- Track the link that delivered the highest number
+procedure note_newest(l: link_t; seq: seq_t);
+var
+  distance: seq_t;
+begin
+  distance := (seq + MODULUS - newest) % MODULUS;
+  if distance > 0 & distance < HALF then
+    newest := seq;
+    newest_link := l;
+  endif;
+end;
+
+procedure pop(l: link_t);
+begin
+  for i := 0 to DEPTH-2 do
+    if i + 1 < channel[l].count then
+      channel[l].item[i] := channel[l].item[i+1];
+    endif;
+  endfor;
+  channel[l].count := channel[l].count - 1;
+  undefine channel[l].item[channel[l].count];
+end;
+
+procedure enter_learning();
+begin
+  learning := true;
+  undefine expected;
+  undefine expected_number;
+  flush := false;
+  for l: link_t do
+    ahead[l] := false;
+    undefine ahead_slot[l];
+  endfor;
+  undefine newest;
+  undefine newest_link;
+  resync_pending := false;
+end;
+
+-- Pass the expected number
+procedure advance(slot: slot_t);
+begin
+  for l: link_t do
+    if ahead[l] & ahead_slot[l] = slot then
+      ahead[l] := false;
+      undefine ahead_slot[l];
+    endif;
+  endfor;
+  flush := false;
+  expected := (expected + 1) % MODULUS;
+  expected_number := expected_number + 1;
+end;
+
+-- Declare the expected fragment lost
+procedure lose(by_links: boolean);
+begin
+  if expected_number < FRAGMENTS then
+    if by_links then
+      assert fate[expected_number] != IN_FLIGHT "fragment declared lost by its links is still on a line";
+    endif;
+    lost[expected_number] := true;
+  endif;
+  advance(expected % WINDOW);
+end;
+
+startstate
+begin
+  next_send := 0;
+  line_losses := 0;
+  for l: link_t do
+    channel[l].count := 0;
+    for i := 0 to DEPTH-1 do
+      undefine channel[l].item[i];
+    endfor;
+  endfor;
+  for s: slot_t do
+    window[s].valid := false;
+    undefine window[s].fragment;
+  endfor;
+  for f: fragment_t do
+    fate[f] := UNSENT;
+    lost[f] := false;
+  endfor;
+  undefine epoch_start;
+  enter_learning();
+end;
+
+-- Peer sends the next fragment on a link
+-- The peer keeps the numbers in flight within half the number space, as
+-- any modular comparison requires.
+ruleset l: link_t do
+  rule "send"
+    next_send < FRAGMENTS & channel[l].count < DEPTH & next_send < floor() + HALF
+  ==>
+  begin
+    channel[l].item[channel[l].count] := next_send;
+    channel[l].count := channel[l].count + 1;
+    fate[next_send] := IN_FLIGHT;
+    next_send := next_send + 1;
+
+    forget();
+  end;
+end;
+
+-- Line loses the next fragment
+rule "line loss"
+  next_send < FRAGMENTS & line_losses < LINE_LOSSES & next_send < floor() + HALF
+==>
+begin
+  fate[next_send] := DROPPED;
+  next_send := next_send + 1;
+  line_losses := line_losses + 1;
+
+  forget();
+end;
+
+-- Ingest the fragment at the head of a link
+ruleset l: link_t do
+  rule "ingest"
+    channel[l].count > 0 & !(flush & !learning & beyond(channel[l].item[0]))
+  ==>
+  var
+    fragment: fragment_t;
+    seq: seq_t;
+    distance: seq_t;
+    slot: slot_t;
+  begin
+    fragment := channel[l].item[0];
+    seq := fragment % MODULUS;
+    slot := seq % WINDOW;
+
+    if learning then
+      -- Learn the expected number
+      learning := false;
+      expected := seq;
+      expected_number := fragment;
+      epoch_start := fragment;
+      newest := seq;
+      newest_link := l;
+      window[slot].valid := true;
+      window[slot].fragment := fragment;
+      fate[fragment] := IN_WINDOW;
+      pop(l);
+    else
+      distance := (seq + MODULUS - expected) % MODULUS;
+      if distance >= HALF then
+        -- Reject an old fragment
+        assert fragment < expected_number "a later fragment is read as old";
+        assert lost[fragment] | (!isundefined(epoch_start) & fragment < epoch_start) "an old fragment was never declared lost";
+        fate[fragment] := REJECTED;
+        if l = newest_link then
+          resync_pending := true;
+        endif;
+        pop(l);
+      elsif distance < WINDOW then
+        -- Store a fragment in the window
+        assert fragment = expected_number + distance "window number aliases another fragment";
+        assert !window[slot].valid "ingest meets an occupied slot";
+        window[slot].valid := true;
+        window[slot].fragment := fragment;
+        fate[fragment] := IN_WINDOW;
+        resync_pending := false;
+        note_newest(l, seq);
+        if distance > 0 then
+          ahead[l] := true;
+          ahead_slot[l] := slot;
+        endif;
+        pop(l);
+      else
+        -- Hold a fragment beyond the window
+        assert fragment >= expected_number + WINDOW "a fragment in the window is read as beyond it";
+        flush := true;
+        note_newest(l, seq);
+      endif;
+    endif;
+
+    forget();
+  end;
+end;
+
+-- Release the expected fragment, or declare it lost
+rule "release"
+  !learning & (window[expected % WINDOW].valid | flush | all_ahead())
+==>
+var
+  slot: slot_t;
+  fragment: fragment_t;
+begin
+  slot := expected % WINDOW;
+  if window[slot].valid then
+    fragment := window[slot].fragment;
+    assert fragment = expected_number "released fragment is not the expected one";
+    assert fate[fragment] = IN_WINDOW "released fragment is not in the window";
+    fate[fragment] := RELEASED;
+    window[slot].valid := false;
+    undefine window[slot].fragment;
+    advance(slot);
+  elsif flush & window_empty() then
+    -- Resynchronize on a fragment far beyond an empty window
+    enter_learning();
+  else
+    lose(!flush);
+  endif;
+
+  forget();
+end;
+
+-- Loss timer expires
+rule "loss timer"
+  !learning & !window[expected % WINDOW].valid & !window_empty()
+==>
+begin
+  lose(false);
+
+  forget();
+end;
+
+-- Resynchronize when the newest link delivers an old fragment
+rule "resynchronize"
+  !learning & window_empty() & resync_pending
+==>
+begin
+  enter_learning();
+
+  forget();
+end;
+
+-- Traffic is over and every fragment has left
+rule "finished"
+  next_send = FRAGMENTS & (forall l: link_t do channel[l].count = 0 end) & window_empty()
+==>
+begin
+end;
+
+invariant "a fragment in the window sits in its own slot"
+  forall s: slot_t do
+    window[s].valid -> (fate[window[s].fragment] = IN_WINDOW & window[s].fragment % WINDOW = s)
+  end;
+
+invariant "an ahead link points at a stored fragment"
+  forall l: link_t do
+    ahead[l] -> window[ahead_slot[l]].valid
+  end;
+
+invariant "the newest link delivers an old fragment only after a restart of the peer"
+  learning | !resync_pending;
+
+cover "expected wraps while a link is idle"
+  !learning & expected_number >= MODULUS + 1 & !ahead[1] & channel[1].count > 0;
+
+cover "a fragment beyond the window forces a loss"
+  !learning & flush & !window[expected % WINDOW].valid & !window_empty();
+
+cover "every link is ahead of an empty slot"
+  !learning & all_ahead() & !window[expected % WINDOW].valid;
+
+cover "a fragment beyond an empty window resynchronizes"
+  !learning & flush & window_empty();
+
+liveness "every fragment leaves the window and the lines"
+  next_send = FRAGMENTS & (forall l: link_t do channel[l].count = 0 end) & window_empty();
