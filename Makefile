@@ -1,0 +1,111 @@
+# Ruidoso build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := ci
+
+# Design
+TOP := ruidoso
+OUT_DIR := build/$(TOP)
+THREADS ?= 4
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/layout.sdc
+MODE_SDC := constraints/func.sdc constraints/capture.sdc constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT ?= build/signoff
+export THREADS PLATFORM_DIR SRAM_DIR OUT_DIR TOP RTL_FILES SDC
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage that depends on it
+# reruns after an edit, and not after a touch or a fresh checkout.
+STAMP_DIR := $(OUT_DIR)/stamps
+stamp = $(STAMP_DIR)/$(1).sha256
+STAMP_rtl := design.json $(RTL_FILES)
+STAMP_constraints := $(SDC) $(MODE_SDC)
+STAMP_flow := $(sort $(wildcard flow/*.tcl)) tools/synth.tcl tools/flow.mk
+STAMP_signoff := $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml
+
+$(STAMP_DIR)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_$*) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $* changed"; fi
+
+.PRECIOUS: $(STAMP_DIR)/%.sha256
+FORCE:
+
+# Layout flow and equivalence
+include tools/flow.mk
+include tools/equivalence.mk
+
+# Function checks
+FUNCTION_CHECKS := lock,design,bench
+
+.PHONY: function
+function:
+	@echo "function: $(FUNCTION_CHECKS)"
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+
+# Early sign-off on the placed design
+.PHONY: early
+early: $(OUT_DIR)/place_global.def
+	@echo "early: constraints of every mode on $<"
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
+
+# Continuous integration
+# Every step runs, so one report shows all failures. Steps after the flow need its placed design.
+CI_STEPS := function place_global check_floorplan equivalence early
+CI_RESULTS := build/ci/results.txt
+
+.PHONY: ci
+ci:
+	@mkdir -p $(dir $(CI_RESULTS))
+	@: > $(CI_RESULTS)
+	@for step in $(CI_STEPS); do \
+	    if [[ $$step != function && $$step != place_global ]] && grep -q '^fail place_global' $(CI_RESULTS); then \
+	        echo "ci: $$step not run, because the flow failed"; \
+	        echo "fail $$step" >> $(CI_RESULTS); \
+	        continue; \
+	    fi; \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then result=pass; else result=fail; fi; \
+	    echo "ci: $$step $$result"; \
+	    echo "$$result $$step" >> $(CI_RESULTS); \
+	done
+	@echo "$$(grep -c '^pass' $(CI_RESULTS)) passed, $$(grep -c '^fail' $(CI_RESULTS)) failed"
+	@! grep -q '^fail' $(CI_RESULTS)
+
+# Full sign-off
+# The project's own scripts run after the sign-off command, and every failure is reported.
+PROJECT_CHECKS := check_floorplan
+
+.PHONY: signoff
+signoff: $(OUT_DIR)/synth.v $(OUT_DIR)/final.def $(OUT_DIR)/final.gds
+	@echo "signoff: every check"
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	    echo "signoff: $$check"; \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Documents
+DOCS := $(wildcard doc/*.rst)
+
+.PHONY: docs
+docs: $(patsubst doc/%.rst,build/doc/%.html,$(DOCS))
+
+build/doc/%.html: doc/%.rst
+	@mkdir -p $(@D)
+	@echo "docs: $<"
+	python3 -m docutils --halt=warning $< $@
+
+# Protocol models
+-include model/model.mk
+
+.PHONY: clean
+clean:
+	rm -rf $(OUT_DIR) build/ci build/doc $(SIGNOFF_OUT)

@@ -1,0 +1,20 @@
+# Layout picture
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_lef $platform_dir/lef/sg13g2_io.lef
+read_lef $platform_dir/lef/bondpad_70x70.lef
+read_lef $sram_dir/lef/$sram_2p.lef
+read_lef $sram_dir/lef/$sram_1p.lef
+read_def $::env(PICTURE_DEF)
+
+# Drop the supply wires in this session, so that cells and macros show
+foreach net [[ord::get_db_block] getNets] {
+  foreach wire [$net getSWires] {
+    odb::dbSWire_destroy $wire
+  }
+}
+save_image -width 800 $::env(PICTURE)
+puts "picture: $::env(PICTURE)"

@@ -1,0 +1,65 @@
+# Layout settings by stage
+
+# Design and kit
+set platform_dir $::env(PLATFORM_DIR)
+set sram_dir $::env(SRAM_DIR)
+set out_dir $::env(OUT_DIR)
+set top ruidoso
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set sram_2p RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_1p RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# Floorplan: square die from the architecture's estimate, re-derived at RTL freeze
+set die_size 2730.0
+set seal_offset 70.0
+set bondpad_size 70.0
+set pad_length 180.0
+set core_ring_space 17.0
+set core_margin [expr {$seal_offset + $bondpad_size + $pad_length + $core_ring_space}]
+
+# Keep-out for the process monitor, share of the core area at its south-east corner
+set keepout_share 0.06
+set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+
+# Macro block: no cells within the halo; pin edges face across a wider channel
+set macro_halo 30.0
+set pin_channel 100.0
+set back_gap 40.0
+set column_gap 40.0
+set keepout_gap 0.0
+set east_column_width 450.0
+
+# Power grid
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.5
+set rail_width 0.44
+set mesh_width 2.2
+set mesh_pitch 37.8
+set mesh_offset 13.6
+set sram_strap_width 3.0
+set sram_strap_pitch 30.0
+
+# Routing
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+set clock_layer_min Metal3
+set clock_layer_max Metal5
+
+# Scan: chains of each clock group, and the height of the bands that a
+# chain runs through in turn
+set scan_chain_groups {0 {0 1 2} 1 {3 4} 2 {5 6} 3 {7}}
+set chain_band 50.0
+
+# Placement: engine registers held in a band in front of their link's pads
+set engine_band_depth 250.0
+set place_density 0.55
+set max_displacement 200
+
+# Timing judged at placement
+set setup_target_ns -0.43
+
+# Checks on the placed design: cells and macros over the core, keep-out included
+set utilization_range {0.45 0.60}
