@@ -4,18 +4,21 @@ Ruidoso-IWF design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. A second review
-then asked for rules on six cases at limits and resets. The tables below keep
-each failing case, its severity, the fix or the reason for none, and the test
-or run that covers it. The testbench's runs are listed with the testbench and
-named here in code type. None of them has run against the whole chip yet,
-because its top level and resequencer are not complete.
+later worked six cases at limits and resets through the plan. The project's
+own findings, from deriving the sizes and margins of the specification, follow
+the two reviews.
+
+Each row gives the failing case, its severity, the fix or the reason for none,
+and what covers it. Testbench runs are named as you select them,
+``+test=NAME``. The resequencer models are described in *Resequencer models*.
+Results of the runs are kept with the run records, not in this table.
 
 Plan review
 -----------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 30 24
+   :widths: 5 30 8 30 27
 
    * - #
      - Failing case
@@ -28,10 +31,11 @@ Plan review
        no room.
      - high
      - One pool of 384 blocks shared by all links, with chains linked through
-       the descriptor SRAM. The specification states the receive region.
-     - ``skew`` (one 16-link bundle at 2 ms, then pool exhaustion) and
-       ``edge`` (eight 2-link bundles at 2 ms), both to be set at the edge of
-       the receive region (see N1)
+       the descriptor SRAM. The specification states the receive region,
+       which is smaller than the plan assumed (N1).
+     - ``+test=skew``: a 16-link bundle with one link 2 ms late at the edge of
+       the receive region, then mixed lengths up to 1,500 bytes, then pool
+       exhaustion counted and recovered
    * - R2
      - An LCP frame released as (link, control) pops another fragment's
        descriptor from the link's FIFO, and every later packet of the bundle
@@ -39,24 +43,28 @@ Plan review
      - high
      - Every release names the frame's own head block, and control frames
        keep their own chains.
-     - ``control`` (LCP between two fragments of one link with 0.5 ms of
-       differential delay)
+     - ``+test=control``: LCP between two fragments of one link with 0.5 ms
+       of differential delay
    * - R3
      - A 2-link bundle's B fragment holds the single release queue for 2 ms,
        and a 14-link bundle behind it overflows.
      - high
      - Reassembly per bundle, and only complete packets enter the egress
        queue, in completion order.
-     - ``workload`` (a 2-link and a 14-link bundle at full load in both
-       directions)
+     - ``+test=workload``: a 2-link and a 14-link bundle at full load in both
+       directions, with no loss and no idle link
    * - R4
      - A 2-link bundle's packet holds the head of one staging ring for 2 ms,
        the other bundle's links go idle and its packets overflow staging.
      - high
      - One staging list per bundle, and the fragmenter serves every list with
        a packet and a member link with room. The specification states the
-       transmit region.
-     - ``workload``, kept inside the transmit region (see N2)
+       transmit region. At 128-byte fragments its edge is a 14-link bundle
+       with 1,500-byte packets beside a 2-link bundle with packets of up to
+       474 bytes, or eight 2-link bundles with packets of up to 410 bytes.
+       1,500-byte packets on both bundles are outside it (N2).
+     - ``+test=workload`` at that edge (474 and 1,500 bytes at F = 128), and
+       ``+test=errors`` beyond it (staging full, counter 124)
    * - R5
      - A peer's IPCP Configure-Request arrives as MP fragments, has no
        EtherType and is dropped, so IPCP never opens.
@@ -64,17 +72,18 @@ Plan review
      - Reassembled packets of other protocols go to the host in ``0x88B5``
        frames tagged with their bundle, and the host can send NCP frames on a
        bundle.
-     - ``control`` (IPCP from the far end as MP fragments, and from the host
-       to the bundle)
+     - ``+test=control``: IPCP from the far end as MP fragments, and from the
+       host to the bundle
    * - R6
      - The loss timer expires in the cycle in which the expected fragment is
        ingested, so it is stranded and later read as a phantom fragment
-       WINDOW numbers on.
+       ``WINDOW`` numbers on.
      - high
      - The release test sees the ingest write to its slot, and a fragment
-       whose number the release passes in that cycle is rejected and freed.
-     - Resequencer pipeline model, and ``sequence`` (a fragment aimed at the
-       loss timer's expiry)
+       that arrives after the release has passed its number is rejected and
+       freed.
+     - The pipeline model, and ``+test=sequence``: a fragment aimed at the
+       cycle in which the loss timer expires
    * - R7
      - After 2,101 fragments on link 0 only, link 1's last number 100 reads
        as later than the expected 2201 with 12-bit numbers, so 2201 is
@@ -82,23 +91,24 @@ Plan review
      - medium
      - A per-link ahead flag, set when the link delivers a number beyond the
        expected one and cleared when the release passes it.
-     - Resequencer message model, and ``sequence`` (link 9 idle while link 8
-       crosses the 12-bit wrap, then 0.4 ms late)
+     - The message model, and ``+test=sequence``: link 9 idle while link 8
+       crosses the 12-bit wrap, then 0.4 ms late
    * - R8
      - 337 µm per side around a 2.05 mm core need a 2.73 mm die, and a
        2.6 mm die leaves a 1.93 mm core at 60% utilization.
      - medium
-     - A 2.73 mm die, with 26 pad slots per side against 23 on the west.
-     - CI floorplan check (utilization, pad sides), and the die area goal at
-       RTL freeze
+     - The die is the core plus 674 µm. Sized from the first synthesis it is
+       3.055 mm, with 30 pad slots per side against 23 on the west.
+     - The floorplan check in CI (utilization, pad sides), and the die area
+       goal at RTL freeze
    * - R9
      - Two 685 µm columns of 2P macros leave the east column at most 683 µm,
        about 425 µm after halos and the engine band, too narrow for macros.
      - medium
      - All ten SRAMs in one block in the centre and west, north of the
        keep-out, and only logic in the east column.
-     - CI floorplan check (legal macros, keep-out), and the placed design's
-       picture
+     - The floorplan check in CI (legal macros, keep-out), and the placed
+       design's picture
    * - R10
      - SRAM clock pins 1 ns ahead of the read flops are 1 ns of skew, against
        0.6 ns.
@@ -106,69 +116,82 @@ Plan review
      - No advance. The read path keeps about 1.0 ns after clock-to-output,
        setup and uncertainty, and hold into the SRAM inputs is met with delay
        cells.
-     - Skew script with the SRAM clock pins included, and sign-off timing at
-       both corners
+     - The skew script with the SRAM clock pins included, and sign-off
+       timing at both corners, once the clock tree is built
 
 Second review
 -------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 18 40
+   :widths: 5 30 38 27
 
    * - #
      - Case
-     - Status
+     - Outcome
      - Covered by
    * - 1
-     - A frame's status reaches the resequencer while its last word still
-       waits for the pool writer, so release could hand out a chain that is
-       not yet written.
-     - Not built yet. The pool writer raises the written flag, and the
-       resequencer that waits for it is not in the RTL yet.
-     - ``clocks`` (sixteen links ending fragments in the same bit)
+     - Sixteen links close fragments in the same bit. The last one's status
+       reaches the resequencer while its last word and descriptor still wait
+       for the pool writer, so release could hand out a chain that is not yet
+       written.
+     - Handled. The resequencer ingests only a status whose frame the pool
+       writer has reported written, and discards the status of a frame that
+       the pool writer dropped.
+     - ``+test=clocks``: sixteen fragments closing in the same bit, four
+       rounds. The pipeline model.
    * - 2
-     - A bundle loses its last working link while packets for it wait in
-       staging or keep arriving.
-     - Fixed. Staged and new packets are discarded and counted in 127.
-     - ``errors`` (the only link of a backed-up bundle disabled with packets
-       staged)
+     - A bundle loses its last working link while a large packet for it sits
+       in staging, and the other bundles are starved of staging.
+     - Handled. The fragmenter discards the staged packets of a bundle that
+       is disabled or has no enabled member link, block by block, and counts
+       them in 127. New packets for it are discarded the same way.
+     - ``+test=errors``: the only link of a backed-up bundle disabled with
+       packets staged, the other bundle going on
    * - 3
      - A link is disabled or reset in mid-frame, and its engine's clock stops
-       with a request pending or a partial chain allocated.
-     - Fixed. The engine finishes or cancels its request and returns the
-       chain before its clock gate closes.
-     - ``resets`` (link reset and link disable in mid-frame, with every block
-       free afterwards)
+       with a pool request pending or a partial chain allocated, so the pool
+       drains.
+     - Handled. The engine completes its pending request and sends an abort
+       that returns the partial chain before it goes idle. Its clock gate is
+       enabled by the link enable, the busy flag, the busy flag one cycle
+       late and the link reset.
+     - ``+test=resets``: a link reset and a link disable in mid-frame, with
+       all 384 blocks free afterwards
    * - 4
-     - After a reset the expected number is unknown, and a peer that
-       restarted its numbering sends only numbers that read as old.
-     - Not built yet. Learning and resynchronization are in the message
-       model, and the resequencer RTL is not in the tree yet.
-     - Resequencer message model, ``resets`` (bundle reset in mid-traffic) and
-       ``domains`` (datapath reset near number 9,000,000)
+     - After a datapath reset the expected number is 0 while the peer goes on
+       from 9,000,000 with 24-bit numbers, so every fragment reads as old for
+       about an hour.
+     - Handled. Every bundle is learning after a reset and takes the expected
+       number from its first fragment. With an empty window it also learns
+       again when the link with the newest number goes back, or a fragment
+       lies beyond the window.
+     - ``+test=domains``: a datapath reset near 9,000,000, delivery again
+       within four loss-timer periods. ``+test=resets``: a bundle reset. The
+       message model.
    * - 5
-     - A reset of the RMII domain alone leaves FIFO pointers that disagree,
-       and stale or partial frames cross.
-     - Fixed. Both pointers of both FIFOs clear on both sides, each end stays
-       closed until the other is out of reset, and data up to the next start
-       of frame is dropped.
-     - ``domains`` (RMII domain reset while frames pass both ways)
+     - A reset of the RMII domain alone leaves the FIFO pointers of the two
+       sides apart, so stale words or a stale frame cross.
+     - Handled. A reset of either side clears both pointers of both FIFOs,
+       each end stays closed until the other side is out of reset, and the
+       classifier drops every entry up to the next start of frame.
+     - ``+test=domains``: ten RMII domain resets, each with a request at a
+       growing delay, refused or answered whole
    * - 6
-     - A window of 32 cannot absorb 2 ms on a 16-link bundle: with equal
-       256-byte fragments the worst alignment puts 45 numbers ahead of the
-       expected one, and shorter fragments put more.
-     - Fixed in the specification, which allows ``WINDOW`` 64 or 128 only.
-       The resequencer RTL is not in the tree yet.
-     - ``skew`` (mixed packet lengths at 2 ms), and a synthesis at both window
-       sizes
+     - A window of 32 cannot hold a 16-link bundle with one link 2 ms late
+       when a short last fragment overtakes, so a fragment inside the 2 ms
+       is declared lost.
+     - Handled. ``WINDOW`` is 64 or 128, and 64 was chosen after the first
+       synthesis (71,614 cells).
+     - ``+test=skew`` with mixed packet lengths at 2 ms, and the run record
+       *First synthesis and the choice of WINDOW*
 
-Found while writing the specification
--------------------------------------
+Own findings
+------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 30 20
+   :widths: 5 30 8 30 27
 
    * - #
      - Failing case
@@ -178,30 +201,44 @@ Found while writing the specification
    * - N1
      - A 16-link bundle at 2 ms with 256-byte fragments and 1,500-byte
        packets, its latest member first in each round, holds
-       15 × 768 + 1,502 = 13,022 bytes, 407 blocks against 384. The estimate
-       of 9.7 KB left out the fragment that the other links send while the
-       late fragment is still on its line.
+       15 × 768 + 1,502 = 13,022 bytes, 407 blocks against 384. The plan's
+       9.7 KB left out the fragment that the other links send while the late
+       fragment is still on its line.
      - high
      - None in hardware, since the pool size is fixed. The specification
-       states the region, which at 2 ms and 256-byte fragments covers packets
-       up to 766 bytes in any bundle mix, and 1,500-byte packets at 192-byte
-       fragments on one bundle. Still open, because the requirement to absorb
-       2 ms at 256-byte fragments holds only for those packets.
-     - ``skew`` with link 0 late, so that the peer's ties favour the late
-       link, and ``edge`` at 766-byte packets
+       states the receive region: at 2 ms and 256-byte fragments every bundle
+       mix is lossless for packets of up to 766 bytes, because each busy link
+       then needs 768 bytes, one sixteenth of the pool. 1,500-byte packets
+       need 192-byte fragments, or at most 1.8 ms. The requirement to absorb
+       2 ms at 256-byte fragments therefore holds only up to that edge, and
+       this stays open.
+     - ``+test=skew``: 766-byte packets with the late link first in every
+       round and no loss, then the pool run out with the drops counted in
+       64 + l
    * - N2
      - The R4 case at full load with 1,500-byte packets on both bundles. The
        2-link bundle keeps about 1,351 bytes in staging while the 14-link
        bundle's next 1,536-byte packet arrives, 3,129 bytes against 2,048.
      - medium
-     - None in hardware. The specification states the transmit region, and
-       the run for R4 uses packets of at most 474 bytes on the small bundle.
-     - ``workload`` within the region, and a run beyond it that counts
-       staging full drops
+     - None in hardware. The specification states the transmit region and
+       the shaping per VLAN that the host must keep.
+     - ``+test=workload`` at the edge, ``+test=errors`` beyond it
    * - N3
      - The host sends five register reads while the egress sends 1,500-byte
        packets. The fifth finds four replies queued and is dropped without a
-       reply, although every request was to get one.
+       reply.
      - low
      - The interface limits the host to four requests without replies.
-     - ``registers`` with five requests in flight, expecting four replies
+     - Not covered yet. The testbench keeps at most four requests
+       outstanding, and a directed case with five is wanted.
+   * - N4
+     - A 2-link bundle at 2 ms with 256-byte fragments of all-ones data. The
+       late fragment takes up to 1.26 ms on its line, so the wait is up to
+       3.26 ms, and the reset value of ``BUNDLE_TIMER`` (342) declares it
+       lost after 2.99 ms.
+     - medium
+     - The specification gives the rule for ``BUNDLE_TIMER`` and asks for 373
+       or more at 2 ms and 256-byte fragments. A reset value of 373 is
+       proposed.
+     - Not covered yet. ``+test=skew`` runs at 2 ms with the reset value but
+       does not aim at the worst zero insertion.

@@ -1,7 +1,7 @@
 Ruidoso-IWF integration notes
 =============================
 
-Ruidoso-IWF comes to you as a whole die: a 2.73 mm square in IHP SG13G2 with
+Ruidoso-IWF comes to you as a whole die: a 3.055 mm square in IHP SG13G2 with
 its pad ring, bond pads, seal ring and fill, built as one flat level named
 ``ruidoso``. It joins sixteen E1 line interfaces to one RMII Ethernet PHY.
 These notes give what you need to place it in a package and on a board, to
@@ -17,501 +17,104 @@ The ring holds 79 pads: 61 signal pads, five ``VDD``/``VSS`` core pairs and four
 ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``. Each
 pad cell is 80 µm wide and 180 µm deep, with a 70 µm bond pad on its outer
 side, 70 µm inside the die edge. The pads of a side are spread evenly over its
-2,090 µm between the corner cells, at 110.0 µm on north and south, 90.9 µm on
-the west and 116.1 µm on the east.
+2,415 µm between the corner cells, at 127.1 µm on the north and 105.0 µm on the
+west. The south and east rows stop at the keep-out at the core's south-east
+corner, which leaves the pad slots in front of it to the process monitor, so
+their pads are spread over 1,812 µm, at 95.4 µm on the south and 100.7 µm on
+the east.
 
 The E1 pads follow the line interface's board order, counter-clockwise from
 the east end of the north side, with ``rx_clk``, ``rx_data`` and ``tx_data``
 for each link. The core grid is fed only by the five core pairs, so every
 ``VDD`` and ``VSS`` pad must be bonded. The table numbers the pads
 counter-clockwise and gives each pad's centre along its side, in µm from the
-die's south-west corner. The positions follow the floorplan for the current
-die and move if the die is sized again at RTL freeze.
+die's south-west corner. The positions follow the trial floorplan, which is
+sized from the first synthesis, and they move when the die is sized again at
+RTL freeze.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 6 10 26 18 14 16
-
-   * - Pad
-     - Side
-     - Signal
-     - Cell
-     - Centre
-     - Test use
-   * - 1
-     - North
-     - ``e1_rx_clk[0]``
-     - IOPadIn
-     - x = 2355
-     - scan_clk0
-   * - 2
-     - North
-     - ``e1_rx_data[0]``
-     - IOPadIn
-     - x = 2245
-     - scan in 0
-   * - 3
-     - North
-     - ``e1_tx_data[0]``
-     - IOPadOut16mA
-     - x = 2135
-     - scan out 0
-   * - 4
-     - North
-     - ``e1_rx_clk[1]``
-     - IOPadIn
-     - x = 2025
-     - scan_clk1
-   * - 5
-     - North
-     - ``e1_rx_data[1]``
-     - IOPadIn
-     - x = 1915
-     - scan in 1
-   * - 6
-     - North
-     - ``e1_tx_data[1]``
-     - IOPadOut16mA
-     - x = 1805
-     - scan out 1
-   * - 7
-     - North
-     - ``e1_rx_clk[2]``
-     - IOPadIn
-     - x = 1695
-     - scan_clk2
-   * - 8
-     - North
-     - ``e1_rx_data[2]``
-     - IOPadIn
-     - x = 1585
-     - scan in 2
-   * - 9
-     - North
-     - ``e1_tx_data[2]``
-     - IOPadOut16mA
-     - x = 1475
-     - scan out 2
-   * - 10
-     - North
-     - ``VDD``
-     - IOPadVdd
-     - x = 1365
-     -
-   * - 11
-     - North
-     - ``VSS``
-     - IOPadVss
-     - x = 1255
-     -
-   * - 12
-     - North
-     - ``IOVDD``
-     - IOPadIOVdd
-     - x = 1145
-     -
-   * - 13
-     - North
-     - ``IOVSS``
-     - IOPadIOVss
-     - x = 1035
-     -
-   * - 14
-     - North
-     - ``e1_rx_clk[3]``
-     - IOPadIn
-     - x = 925
-     -
-   * - 15
-     - North
-     - ``e1_rx_data[3]``
-     - IOPadIn
-     - x = 815
-     - scan in 3
-   * - 16
-     - North
-     - ``e1_tx_data[3]``
-     - IOPadOut16mA
-     - x = 705
-     - scan out 3
-   * - 17
-     - North
-     - ``e1_rx_clk[4]``
-     - IOPadIn
-     - x = 595
-     -
-   * - 18
-     - North
-     - ``e1_rx_data[4]``
-     - IOPadIn
-     - x = 485
-     - scan in 4
-   * - 19
-     - North
-     - ``e1_tx_data[4]``
-     - IOPadOut16mA
-     - x = 375
-     - scan out 4
-   * - 20
-     - West
-     - ``e1_rx_clk[5]``
-     - IOPadIn
-     - y = 2365
-     -
-   * - 21
-     - West
-     - ``e1_rx_data[5]``
-     - IOPadIn
-     - y = 2274
-     - scan in 5
-   * - 22
-     - West
-     - ``e1_tx_data[5]``
-     - IOPadOut16mA
-     - y = 2183
-     - scan out 5
-   * - 23
-     - West
-     - ``e1_rx_clk[6]``
-     - IOPadIn
-     - y = 2092
-     -
-   * - 24
-     - West
-     - ``e1_rx_data[6]``
-     - IOPadIn
-     - y = 2001
-     - scan in 6
-   * - 25
-     - West
-     - ``e1_tx_data[6]``
-     - IOPadOut16mA
-     - y = 1910
-     - scan out 6
-   * - 26
-     - West
-     - ``e1_rx_clk[7]``
-     - IOPadIn
-     - y = 1819
-     -
-   * - 27
-     - West
-     - ``e1_rx_data[7]``
-     - IOPadIn
-     - y = 1728
-     - scan in 7
-   * - 28
-     - West
-     - ``e1_tx_data[7]``
-     - IOPadOut16mA
-     - y = 1638
-     - scan out 7
-   * - 29
-     - West
-     - ``VDD``
-     - IOPadVdd
-     - y = 1547
-     -
-   * - 30
-     - West
-     - ``IOVDD``
-     - IOPadIOVdd
-     - y = 1456
-     -
-   * - 31
-     - West
-     - ``e1_tx_clk``
-     - IOPadOut16mA
-     - y = 1365
-     -
-   * - 32
-     - West
-     - ``IOVSS``
-     - IOPadIOVss
-     - y = 1274
-     -
-   * - 33
-     - West
-     - ``VSS``
-     - IOPadVss
-     - y = 1183
-     -
-   * - 34
-     - West
-     - ``e1_rx_clk[8]``
-     - IOPadIn
-     - y = 1092
-     -
-   * - 35
-     - West
-     - ``e1_rx_data[8]``
-     - IOPadIn
-     - y = 1002
-     -
-   * - 36
-     - West
-     - ``e1_tx_data[8]``
-     - IOPadOut16mA
-     - y = 911
-     -
-   * - 37
-     - West
-     - ``e1_rx_clk[9]``
-     - IOPadIn
-     - y = 820
-     -
-   * - 38
-     - West
-     - ``e1_rx_data[9]``
-     - IOPadIn
-     - y = 729
-     -
-   * - 39
-     - West
-     - ``e1_tx_data[9]``
-     - IOPadOut16mA
-     - y = 638
-     -
-   * - 40
-     - West
-     - ``e1_rx_clk[10]``
-     - IOPadIn
-     - y = 547
-     -
-   * - 41
-     - West
-     - ``e1_rx_data[10]``
-     - IOPadIn
-     - y = 456
-     -
-   * - 42
-     - West
-     - ``e1_tx_data[10]``
-     - IOPadOut16mA
-     - y = 365
-     -
-   * - 43
-     - South
-     - ``e1_rx_clk[11]``
-     - IOPadIn
-     - x = 375
-     -
-   * - 44
-     - South
-     - ``e1_rx_data[11]``
-     - IOPadIn
-     - x = 485
-     -
-   * - 45
-     - South
-     - ``e1_tx_data[11]``
-     - IOPadOut16mA
-     - x = 595
-     -
-   * - 46
-     - South
-     - ``e1_rx_clk[12]``
-     - IOPadIn
-     - x = 705
-     -
-   * - 47
-     - South
-     - ``e1_rx_data[12]``
-     - IOPadIn
-     - x = 815
-     -
-   * - 48
-     - South
-     - ``e1_tx_data[12]``
-     - IOPadOut16mA
-     - x = 925
-     -
-   * - 49
-     - South
-     - ``e1_rx_clk[13]``
-     - IOPadIn
-     - x = 1035
-     -
-   * - 50
-     - South
-     - ``e1_rx_data[13]``
-     - IOPadIn
-     - x = 1145
-     -
-   * - 51
-     - South
-     - ``e1_tx_data[13]``
-     - IOPadOut16mA
-     - x = 1255
-     -
-   * - 52
-     - South
-     - ``VDD``
-     - IOPadVdd
-     - x = 1365
-     -
-   * - 53
-     - South
-     - ``VSS``
-     - IOPadVss
-     - x = 1475
-     -
-   * - 54
-     - South
-     - ``IOVDD``
-     - IOPadIOVdd
-     - x = 1585
-     -
-   * - 55
-     - South
-     - ``IOVSS``
-     - IOPadIOVss
-     - x = 1695
-     -
-   * - 56
-     - South
-     - ``e1_rx_clk[14]``
-     - IOPadIn
-     - x = 1805
-     -
-   * - 57
-     - South
-     - ``e1_rx_data[14]``
-     - IOPadIn
-     - x = 1915
-     -
-   * - 58
-     - South
-     - ``e1_tx_data[14]``
-     - IOPadOut16mA
-     - x = 2025
-     -
-   * - 59
-     - South
-     - ``e1_rx_clk[15]``
-     - IOPadIn
-     - x = 2135
-     -
-   * - 60
-     - South
-     - ``e1_rx_data[15]``
-     - IOPadIn
-     - x = 2245
-     -
-   * - 61
-     - South
-     - ``e1_tx_data[15]``
-     - IOPadOut16mA
-     - x = 2355
-     -
-   * - 62
-     - East
-     - ``VDD``
-     - IOPadVdd
-     - y = 378
-     -
-   * - 63
-     - East
-     - ``VSS``
-     - IOPadVss
-     - y = 494
-     -
-   * - 64
-     - East
-     - ``rst_n``
-     - IOPadIn
-     - y = 610
-     -
-   * - 65
-     - East
-     - ``test_mode``
-     - IOPadIn
-     - y = 726
-     -
-   * - 66
-     - East
-     - ``scan_en``
-     - IOPadIn
-     - y = 842
-     -
-   * - 67
-     - East
-     - ``IOVDD``
-     - IOPadIOVdd
-     - y = 959
-     -
-   * - 68
-     - East
-     - ``core_clk``
-     - IOPadIn
-     - y = 1075
-     -
-   * - 69
-     - East
-     - ``IOVSS``
-     - IOPadIOVss
-     - y = 1191
-     -
-   * - 70
-     - East
-     - ``rmii_ref_clk``
-     - IOPadIn
-     - y = 1307
-     - scan_clk3
-   * - 71
-     - East
-     - ``rmii_crs_dv``
-     - IOPadIn
-     - y = 1423
-     -
-   * - 72
-     - East
-     - ``rmii_rxd[0]``
-     - IOPadIn
-     - y = 1539
-     -
-   * - 73
-     - East
-     - ``rmii_rxd[1]``
-     - IOPadIn
-     - y = 1655
-     -
-   * - 74
-     - East
-     - ``rmii_rx_er``
-     - IOPadIn
-     - y = 1771
-     -
-   * - 75
-     - East
-     - ``rmii_tx_en``
-     - IOPadOut16mA
-     - y = 1888
-     -
-   * - 76
-     - East
-     - ``rmii_txd[0]``
-     - IOPadOut16mA
-     - y = 2004
-     -
-   * - 77
-     - East
-     - ``rmii_txd[1]``
-     - IOPadOut16mA
-     - y = 2120
-     -
-   * - 78
-     - East
-     - ``VDD``
-     - IOPadVdd
-     - y = 2236
-     -
-   * - 79
-     - East
-     - ``VSS``
-     - IOPadVss
-     - y = 2352
-     -
+===  =====  ==================  ============  ===========  ==========
+Pad  Side   Signal              Cell          Centre (µm)  Test use
+===  =====  ==================  ============  ===========  ==========
+1    North  ``e1_rx_clk[0]``    IOPadIn       x = 2671     scan_clk0
+2    North  ``e1_rx_data[0]``   IOPadIn       x = 2544     scan in 0
+3    North  ``e1_tx_data[0]``   IOPadOut16mA  x = 2417     scan out 0
+4    North  ``e1_rx_clk[1]``    IOPadIn       x = 2290     scan_clk1
+5    North  ``e1_rx_data[1]``   IOPadIn       x = 2163     scan in 1
+6    North  ``e1_tx_data[1]``   IOPadOut16mA  x = 2036     scan out 1
+7    North  ``e1_rx_clk[2]``    IOPadIn       x = 1909     scan_clk2
+8    North  ``e1_rx_data[2]``   IOPadIn       x = 1782     scan in 2
+9    North  ``e1_tx_data[2]``   IOPadOut16mA  x = 1655     scan out 2
+10   North  ``VDD``             IOPadVdd      x = 1527
+11   North  ``VSS``             IOPadVss      x = 1400
+12   North  ``IOVDD``           IOPadIOVdd    x = 1273
+13   North  ``IOVSS``           IOPadIOVss    x = 1146
+14   North  ``e1_rx_clk[3]``    IOPadIn       x = 1019
+15   North  ``e1_rx_data[3]``   IOPadIn       x = 892      scan in 3
+16   North  ``e1_tx_data[3]``   IOPadOut16mA  x = 765      scan out 3
+17   North  ``e1_rx_clk[4]``    IOPadIn       x = 638
+18   North  ``e1_rx_data[4]``   IOPadIn       x = 511      scan in 4
+19   North  ``e1_tx_data[4]``   IOPadOut16mA  x = 384      scan out 4
+20   West   ``e1_rx_clk[5]``    IOPadIn       y = 2683
+21   West   ``e1_rx_data[5]``   IOPadIn       y = 2577     scan in 5
+22   West   ``e1_tx_data[5]``   IOPadOut16mA  y = 2473     scan out 5
+23   West   ``e1_rx_clk[6]``    IOPadIn       y = 2367
+24   West   ``e1_rx_data[6]``   IOPadIn       y = 2263     scan in 6
+25   West   ``e1_tx_data[6]``   IOPadOut16mA  y = 2157     scan out 6
+26   West   ``e1_rx_clk[7]``    IOPadIn       y = 2053
+27   West   ``e1_rx_data[7]``   IOPadIn       y = 1947     scan in 7
+28   West   ``e1_tx_data[7]``   IOPadOut16mA  y = 1843     scan out 7
+29   West   ``VDD``             IOPadVdd      y = 1737
+30   West   ``IOVDD``           IOPadIOVdd    y = 1633
+31   West   ``e1_tx_clk``       IOPadOut16mA  y = 1527
+32   West   ``IOVSS``           IOPadIOVss    y = 1423
+33   West   ``VSS``             IOPadVss      y = 1317
+34   West   ``e1_rx_clk[8]``    IOPadIn       y = 1213
+35   West   ``e1_rx_data[8]``   IOPadIn       y = 1107
+36   West   ``e1_tx_data[8]``   IOPadOut16mA  y = 1003
+37   West   ``e1_rx_clk[9]``    IOPadIn       y = 897
+38   West   ``e1_rx_data[9]``   IOPadIn       y = 793
+39   West   ``e1_tx_data[9]``   IOPadOut16mA  y = 687
+40   West   ``e1_rx_clk[10]``   IOPadIn       y = 583
+41   West   ``e1_rx_data[10]``  IOPadIn       y = 477
+42   West   ``e1_tx_data[10]``  IOPadOut16mA  y = 373
+43   South  ``e1_rx_clk[11]``   IOPadIn       x = 368
+44   South  ``e1_rx_data[11]``  IOPadIn       x = 463
+45   South  ``e1_tx_data[11]``  IOPadOut16mA  x = 558
+46   South  ``e1_rx_clk[12]``   IOPadIn       x = 654
+47   South  ``e1_rx_data[12]``  IOPadIn       x = 749
+48   South  ``e1_tx_data[12]``  IOPadOut16mA  x = 845
+49   South  ``e1_rx_clk[13]``   IOPadIn       x = 940
+50   South  ``e1_rx_data[13]``  IOPadIn       x = 1035
+51   South  ``e1_tx_data[13]``  IOPadOut16mA  x = 1131
+52   South  ``VDD``             IOPadVdd      x = 1226
+53   South  ``VSS``             IOPadVss      x = 1321
+54   South  ``IOVDD``           IOPadIOVdd    x = 1417
+55   South  ``IOVSS``           IOPadIOVss    x = 1512
+56   South  ``e1_rx_clk[14]``   IOPadIn       x = 1608
+57   South  ``e1_rx_data[14]``  IOPadIn       x = 1703
+58   South  ``e1_tx_data[14]``  IOPadOut16mA  x = 1798
+59   South  ``e1_rx_clk[15]``   IOPadIn       x = 1894
+60   South  ``e1_rx_data[15]``  IOPadIn       x = 1989
+61   South  ``e1_tx_data[15]``  IOPadOut16mA  x = 2084
+62   East   ``VDD``             IOPadVdd      y = 973
+63   East   ``VSS``             IOPadVss      y = 1074
+64   East   ``rst_n``           IOPadIn       y = 1175
+65   East   ``test_mode``       IOPadIn       y = 1275
+66   East   ``scan_en``         IOPadIn       y = 1376
+67   East   ``IOVDD``           IOPadIOVdd    y = 1477
+68   East   ``core_clk``        IOPadIn       y = 1577
+69   East   ``IOVSS``           IOPadIOVss    y = 1678
+70   East   ``rmii_ref_clk``    IOPadIn       y = 1779     scan_clk3
+71   East   ``rmii_crs_dv``     IOPadIn       y = 1879
+72   East   ``rmii_rxd[0]``     IOPadIn       y = 1980
+73   East   ``rmii_rxd[1]``     IOPadIn       y = 2081
+74   East   ``rmii_rx_er``      IOPadIn       y = 2181
+75   East   ``rmii_tx_en``      IOPadOut16mA  y = 2282
+76   East   ``rmii_txd[0]``     IOPadOut16mA  y = 2383
+77   East   ``rmii_txd[1]``     IOPadOut16mA  y = 2483
+78   East   ``VDD``             IOPadVdd      y = 2584
+79   East   ``VSS``             IOPadVss      y = 2685
+===  =====  ==================  ============  ===========  ==========
 
 Clocks
 ------
@@ -650,7 +253,7 @@ Hand-off views
      - Not built yet
    * - Netlist
      - Gate-level Verilog with stitched scan chains
-     - Built through detailed placement by ``make place``
+     - Written by ``make place`` after detailed placement
    * - SPEF
      - Extracted parasitics at each corner
      - Not built yet
@@ -670,17 +273,21 @@ are listed in the tools folder.
 Not signed off
 --------------
 
-Nothing is signed off yet. The chip's top level and resequencer are not
-complete in the RTL, so no testbench run, synthesis or layout has covered the
-whole design, and every target of the specification is still open. The
-following are known already:
+Nothing is signed off yet. The complete RTL has been synthesized once, and the
+layout flow is written through placement. The following are known already:
 
-* The cell area behind the die size is an estimate until the first synthesis
-  of the whole chip. The die and the pad positions are sized again at RTL
-  freeze.
+* The die and the pad positions above are sized from the first synthesis. The
+  die is sized again from the placed area at RTL freeze.
+* The clock tree, routing, the hand-off views and the target that writes them
+  are not yet in the Makefile, so ``make signoff`` cannot run.
 * The static IR drop needs the feed points of the five core pad pairs in the
   sign-off configuration, which are added once the pad ring is placed.
 * The receive pool absorbs 2 ms of differential delay at 256-byte fragments
-  only for packets up to 766 bytes. The region in which each direction is
+  only for packets of up to 766 bytes. The region in which each direction is
   lossless is given in *Ruidoso-IWF interface*, section Lossless region, and
-  your host software must keep the per-VLAN shaping that it states.
+  your host software must keep the shaping per VLAN that it states.
+* For 2 ms at 256-byte fragments your host software must set
+  ``BUNDLE_TIMER`` to 373 or more, since the reset value of 342 covers
+  2 ms only for fragments of up to 198 bytes.
+* Keep at most four register requests without a reply, and send the write
+  that resets the RMII domain with no other request outstanding.

@@ -4,7 +4,8 @@ Ruidoso-IWF interface
 Ruidoso-IWF joins sixteen E1 links to one RMII Ethernet port. This page gives
 everything that you can see at the pins: the ports, the line and frame
 formats, the host protocol, the registers and the counters. A testbench can be
-written from it alone. Internal structure is in the specification.
+written from it alone. The structure behind it is given in
+*Ruidoso-IWF specification*.
 
 Ports
 -----
@@ -72,7 +73,8 @@ Ports
      - RMII transmit
 
 The supply pads (five ``VDD``/``VSS`` core pairs and four ``IOVDD``/``IOVSS``
-pairs) and the pad order are given in the specification's floorplan section.
+pairs) and the pad order are given in *Ruidoso-IWF specification*, section
+Floorplan, and the pad positions in *Ruidoso-IWF integration notes*.
 
 E1 line format
 --------------
@@ -106,11 +108,14 @@ header follows the protocol field:
 Any other protocol makes a control frame (LCP and the like), which the chip
 passes to the host whole.
 
-A received frame is dropped and counted when its FCS is wrong, when it is
-aborted, when it is shorter than address, control, protocol and FCS, when it
-does not start with ``0xFF 0x03``, when an MP fragment is shorter than its
-header, when more than ``MAX_FRAME`` bytes would be stored, or when the pool
-has no free block.
+The chip stores the fragment data of an MP fragment, and the protocol and
+information fields of a control frame. A received frame is dropped when its
+FCS is wrong, when it is aborted, when it is shorter than address, control,
+protocol and FCS, when it does not start with ``0xFF 0x03``, when an MP
+fragment is shorter than its header, when more than ``MAX_FRAME`` bytes would
+be stored, or when the pool has no free block for it. The Counters section
+gives the counter of each case. An overlong frame is dropped at the byte that
+would exceed ``MAX_FRAME``, and the engine then waits for the next flag.
 
 Each transmitted frame carries ``0xFF 0x03``, the protocol and information
 (for MP, ``0x003D``, the MP header and the fragment data), the FCS of the
@@ -121,9 +126,10 @@ Ethernet frames
 ---------------
 
 All frames that the chip sends carry the destination ``DEST_MAC`` and the
-source ``CHIP_MAC``. Frames shorter than 60 bytes are padded, and every frame
-ends with the Ethernet FCS. The chip accepts a frame only if its destination
-is ``CHIP_MAC`` and its FCS is good.
+source ``CHIP_MAC``. Frames shorter than 60 bytes are padded with zeros, and
+every frame ends with the Ethernet FCS. The chip accepts a frame only if its
+FCS is good, no receive error was signalled in it, and its destination is
+exactly ``CHIP_MAC``. Broadcast and multicast frames are not accepted.
 
 .. list-table::
    :header-rows: 1
@@ -149,58 +155,92 @@ is ``CHIP_MAC`` and its FCS is good.
      - Requests ``0x01`` and ``0x02``
 
 The tag carries priority 0, DEI 0 and the VLAN ID of the bundle
-(``BUNDLE_CONFIG.vlan``). The PPP protocol field is removed from IP packets
-on the way to Ethernet and added on the way to the line.
+(``BUNDLE_CONFIG.vlan``). If two enabled bundles have the same VLAN, the lower
+bundle number takes the frames. The PPP protocol field is removed from IP
+packets on the way to Ethernet and added on the way to the line.
+
+On the way to the line an IP packet is taken up to the length in its IPv4 or
+IPv6 header, so Ethernet padding is not sent. An IP packet of more than 1,536
+bytes, a frame relayed to a link (opcode ``0x10``) with more than 252 bytes
+of protocol and information, or one relayed to a bundle (opcode ``0x11``)
+with more than 1,538, is dropped and counted with the staging drops.
+A relayed frame carries every byte between its number and its FCS, so the
+padding of a short relay frame is sent on the line after the PPP information.
+PPP allows such padding, and LCP and the NCPs ignore it by their length
+fields.
+
+A frame that a link receives without an MP header is a control frame, whatever
+its protocol, and goes to the host with opcode ``0x20``.
 
 Host protocol
 -------------
 
-Host frames use EtherType ``0x88B5``, untagged. The payload starts with a
-two-byte header. Multi-byte fields are sent most significant byte first.
+Host frames use EtherType ``0x88B5``, untagged. Byte 14 of the frame, the
+first after the EtherType, is the opcode, and multi-byte fields are sent most
+significant byte first.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 30 60
+   :widths: 10 14 26 50
 
    * - Opcode
      - Direction
-     - Rest of the payload
+     - Bytes 15 to 17
+     - From byte 18
    * - ``0x01``
      - host to chip
-     - tag, address (2 bytes), data (4 bytes): register write
+     - tag, register address
+     - data (4 bytes): register write
    * - ``0x02``
      - host to chip
-     - tag, address (2 bytes): register read
+     - tag, register address
+     - nothing: register read
    * - ``0x81``
      - chip to host
-     - tag, address, data written: write done
+     - tag, register address
+     - the data of the write request: write done
    * - ``0x82``
      - chip to host
-     - tag, address, data read
+     - tag, register address
+     - the data read
    * - ``0x10``
      - host to chip
-     - link number, PPP protocol and information: sent on that link as one
-       frame
+     - link number, PPP protocol
+     - PPP information, sent on that link as one frame
    * - ``0x11``
      - host to chip
-     - bundle number, PPP protocol and information: sent on that bundle as
-       MP fragments
+     - bundle number, PPP protocol
+     - PPP information, sent on that bundle as MP fragments
    * - ``0x20``
      - chip to host
-     - link number, PPP protocol and information of a received control frame
+     - link number, PPP protocol
+     - PPP information of a control frame received on that link
    * - ``0x21``
      - chip to host
-     - bundle number, PPP protocol and information of a reassembled packet
-       that is not IPv4 or IPv6
+     - bundle number, PPP protocol
+     - PPP information of a reassembled packet that is not IPv4 or IPv6
 
-The tag of a register request is returned unchanged in its reply. Requests
-are executed in the order received, and every request gets one reply.
+Every frame from the chip is padded to 60 bytes, so a reply carries padding
+after its data and the host finds the end of a relayed PPP frame by its own
+length field. A write request needs bytes 14 to 21 and a read request bytes
+14 to 17. A shorter request, an unknown opcode, or a link number above 15 or
+bundle number above 7 in a relay frame, is dropped and counted in 123.
+
+The tag of a register request is returned unchanged in its reply, and
+requests are executed in the order received. The configuration unit holds
+up to four replies that wait for the egress. A request that arrives while four
+replies wait is dropped with no effect, no reply and no count, so keep at
+most four requests without a reply. A reply and an Ethernet packet take turns
+at the egress, so with long packets in the queue each reply waits for one
+packet, up to 123 µs for a 1,522-byte frame. Every other request gets exactly
+one reply, except as the Resets section states for an RMII domain reset.
 
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. Reads of unused addresses
-return 0, and writes to them or to read-only registers are ignored.
+Addresses are byte addresses of 32-bit registers. Reads of unused or
+unaligned addresses return 0, and writes to them or to read-only registers are
+ignored. Write-only registers read 0.
 
 .. list-table::
    :header-rows: 1
@@ -218,8 +258,9 @@ return 0, and writes to them or to read-only registers are ignored.
      - ``CONTROL``
      - RW
      - [0] ``rmii_reset``, [1] ``datapath_reset``. Writing 1 starts that
-       reset. The bit reads 1 until the domain is out of reset and
-       initialized.
+       reset, and writing 0 has no effect. Bit 0 reads 1 until the core ends
+       of the RMII FIFOs are open again, bit 1 until the pool and the
+       counters are initialized again.
    * - ``0x0008``
      - ``LINK_RESET``
      - WO
@@ -248,12 +289,14 @@ return 0, and writes to them or to read-only registers are ignored.
    * - ``0x0020``
      - ``MAX_FRAME``
      - RW
-     - [10:0] largest received frame that is stored, in bytes (1600)
+     - [10:0] most bytes that a received frame may store, counting the
+       fragment data of an MP fragment, or protocol and information of a
+       control frame (1600)
    * - ``0x0024``
      - ``STATUS``
      - RO
-     - [8:0] free pool blocks, [15:9] free staging blocks, [16] pool
-       initialized
+     - [8:0] free pool blocks, [15:9] free staging blocks, [16] pool and
+       counters initialized
    * - ``0x0100`` + 4l
      - ``LINK_CONFIG`` l
      - RW
@@ -267,7 +310,9 @@ return 0, and writes to them or to read-only registers are ignored.
    * - ``0x0240`` + 4b
      - ``BUNDLE_TIMER`` b
      - RW
-     - [11:0] loss timeout in units of 1024 core cycles (342, about 3.0 ms)
+     - [11:0] loss timeout T in units of 1024 core cycles (8.77 µs). The
+       expected fragment is declared lost between T − 1 and T units after
+       the bundle began to wait for it (342, 2.99 to 3.0 ms).
    * - ``0x1000`` + 4i
      - ``COUNTER`` i
      - RO
@@ -280,7 +325,10 @@ frames to the host, so LCP can run before the link joins a bundle.
 Counters
 --------
 
-The counters are cleared by the chip reset and by the datapath reset.
+The counters are cleared by the chip reset and by the datapath reset. Each
+event adds one to its counter, and a counter wraps from 2\ :sup:`32` − 1 to 0.
+One frame can count in more than one receive counter: a frame that found no
+free pool block counts in 64 + l and also in the counter of how it ended.
 
 .. list-table::
    :header-rows: 1
@@ -289,42 +337,59 @@ The counters are cleared by the chip reset and by the datapath reset.
    * - Index
      - Event
    * - 0 + l
-     - Good frame received on link l
+     - Frame received on link l with a good FCS and a good header, whether it
+       is then stored, dropped for want of a pool block, or rejected by the
+       resequencer
    * - 16 + l
-     - FCS error on link l
+     - Frame on link l with a wrong FCS, or whose length is not a whole
+       number of bytes
    * - 32 + l
-     - Abort on link l
+     - Abort (seven or more ones) inside a frame on link l
    * - 48 + l
-     - Length or header error on link l (short, overlong, no ``0xFF 0x03``)
+     - Frame on link l that is shorter than address, control, protocol and
+       FCS, or that has a good FCS but lacks ``0xFF 0x03`` or has a short MP
+       header, and every frame that exceeds ``MAX_FRAME``
    * - 64 + l
-     - Frame on link l dropped for want of a free pool block
+     - Frame on link l that needed a pool block when none was free, counted
+       once per frame
    * - 80 + b
-     - Fragment of bundle b declared lost
+     - Fragment of bundle b declared lost, and each return to learning
    * - 88 + b
-     - Fragment of bundle b rejected (old, duplicate, or from a link that is
-       not a member)
+     - Fragment of bundle b rejected: older than the expected number, a
+       duplicate, or from a link that is not an enabled member of an enabled
+       bundle (b is then the bundle in the link's settings)
    * - 96 + b
-     - Packet of bundle b delivered
+     - Packet of bundle b reassembled and queued for Ethernet, IP or not
    * - 104 + b
-     - Packet of bundle b dropped because a fragment was lost
+     - Packet of bundle b dropped because a fragment was lost or its B and E
+       bits did not form a packet
    * - 112 + b
-     - Packet sent on bundle b
+     - Packet sent on bundle b, host relays with opcode ``0x11`` included
    * - 120
-     - Ethernet frame received with a good FCS
+     - Ethernet frame received with a good FCS and no receive error
    * - 121
-     - Ethernet frame with an FCS error
+     - Ethernet frame with an FCS error or a receive error
    * - 122
-     - Ethernet frame for another address or an unknown VLAN
+     - Ethernet frame with a good FCS for another address, or tagged with a
+       VLAN of no enabled bundle
    * - 123
-     - Ethernet frame with an EtherType that the chip does not carry
+     - Ethernet frame for the chip with an EtherType or opcode that the chip
+       does not carry, an untagged IP frame, or a malformed host frame
    * - 124
-     - Ethernet frame dropped because staging was full
+     - Ethernet frame dropped because staging was full, or because its
+       packet was too long for staging or a link queue
    * - 125
-     - Ethernet frame sent
+     - Ethernet frame sent, replies included
    * - 126
      - Register request executed
    * - 127
-     - Packet dropped because its bundle had no enabled member link
+     - Packet discarded from staging because its bundle was disabled or had
+       no enabled member link, or because the link of a relay was disabled
+
+A count is added by a read and a write of the descriptor SRAM, one counter at
+a time, so a read can miss the events of the last few microseconds. With every
+counter changing at once a count lags its event by up to about 2,000 core
+cycles (17 µs), so read the counters when traffic has stopped.
 
 Transmit sequence numbers
 -------------------------
@@ -386,8 +451,8 @@ must accept every order.
    * - Resequencer slot
      - Ingest and release on one slot in one cycle
      - The release test sees the fragment being ingested and releases it in
-       that cycle. A fragment whose number the release passes in that cycle is
-       rejected, freed and counted in 88 + b.
+       that cycle. A fragment that arrives after the release has passed its
+       number is rejected, freed and counted in 88 + b.
    * - Resequencer status
      - Statuses of several links in one cycle
      - Each link has its own status register, so none is lost. Ingest takes one
@@ -407,11 +472,19 @@ must accept every order.
        has stopped.
    * - Register requests
      - A request while four replies wait to be sent
-     - The request is dropped with no effect and no reply. Keep at most four
-       requests without replies.
+     - The request is dropped with no effect, no reply and no count. Keep at
+       most four requests without replies.
+   * - Register requests
+     - A request and an RMII domain reset
+     - A request whose frame is still arriving when the reset starts is lost
+       with its frame, with no reply and no count. One whose frame starts
+       after the reset is executed.
+   * - Settings
+     - A register write while traffic passes
+     - As the table below gives for each setting
 
-A register write takes effect at most 4 cycles after its frame's FCS is
-checked, and its reply leaves after that. Settings written during traffic take
+A register write takes effect within 10 core cycles after the last byte of its
+frame leaves the receive FIFO, and its reply leaves after that. Settings written during traffic take
 effect as follows.
 
 .. list-table::
@@ -431,7 +504,8 @@ effect as follows.
      - From the next frame that the link starts
    * - ``LINK_CONFIG.bundle``, ``member``, ``BUNDLE_CONFIG.enable``
      - At once for received fragments, and from the next fragment for the
-       link choice on transmit
+       link choice on transmit. Disabling a bundle also resets its receive
+       side, as a bundle reset does.
    * - ``BUNDLE_CONFIG.frag_size``, ``long_seq`` on transmit
      - From the next packet that the bundle begins to cut
    * - ``BUNDLE_CONFIG.vlan``
@@ -454,40 +528,52 @@ while that logic is in reset. Nothing that a reset discards is counted.
    * - Reset
      - What you see
    * - Chip (``rst_n``)
-     - Every register and counter takes its reset value, every link is
-       disabled, every transmit pin is at 1 and ``rmii_tx_en`` is 0. The
-       chip answers register requests once the RMII side is out of reset, and
-       ``STATUS`` bit 16 reads 1 about 512 core cycles after the release.
+     - Every register and counter takes its reset value and every link is
+       disabled. The E1 transmit pins are held at 1, ``e1_tx_clk`` at 0 and
+       ``rmii_tx_en`` at 0. About 512
+       core cycles after the release ``STATUS`` bit 16 reads 1.
    * - Datapath (``CONTROL.datapath_reset``)
      - The settings are kept and the counters are cleared. Every frame and
-       packet inside the chip is lost. A transmit frame in progress is cut and
-       its pin goes to 1, which the far end takes as an abort. Received
-       frames that close before the pool is initialized count as pool drops
-       (64 + l). Every bundle learns its expected number again, and transmit
-       numbering restarts at 0. The RMII domain is reset with it.
-       ``CONTROL.datapath_reset`` reads 1 until the pool is initialized.
+       packet inside the chip is lost, and the RMII domain is reset with the
+       datapath. A transmit frame in progress is cut and its pin goes to 1,
+       which the far end takes as an abort, while ``e1_tx_clk`` runs on.
+       Every bundle learns its expected number again, and transmit numbering
+       restarts at 0. Replies already queued, and the reply to the write that
+       started the reset, are sent after it. ``CONTROL.datapath_reset`` reads
+       1 until the pool and the counters are initialized.
    * - RMII (``CONTROL.rmii_reset``)
      - A frame leaving on RMII is cut and its packet is lost, although it was
        counted as delivered (96 + b). A frame arriving on RMII is lost,
        register requests in it included. The reply to the write that started
-       the reset leaves after it. ``CONTROL.rmii_reset`` reads 1 until both
-       ends of both FIFOs are open again.
+       the reset leaves after it, but a reply to an earlier request that is
+       being sent when the reset starts is lost with its frame. Send the
+       reset write with no other request outstanding. ``CONTROL.rmii_reset``
+       reads 1 until the core ends of the FIFOs are open again.
    * - Link (``LINK_RESET`` bit l)
      - A receive frame in progress is dropped. A transmit frame in progress
        ends with an abort, followed by flags, and the fragments queued for the
        link are lost, so the far end declares them lost. The settings are
-       kept.
+       kept. Clearing ``LINK_CONFIG.enable`` has the same effect, and the pin
+       then rests at 1.
    * - Bundle (``BUNDLE_RESET`` bit b)
-     - The bundle's window and partial packet are dropped and it learns its
-       expected number again from the next fragment. Transmit numbering
-       restarts at 0 with the next packet, and staged packets and queued
-       fragments are kept.
+     - The bundle's stored fragments and partial packet are dropped, and it
+       learns its expected number again from the first fragment after the
+       reset. Fragments that arrive in the 4.5 µs that the clearing takes
+       are held, not lost. Transmit numbering restarts at 0 with the next
+       packet, and staged packets and queued fragments are kept.
 
 In the first cycle after a reset ends the chip takes a new transfer as it
-would at any time. A receive frame whose opening flag follows a link reset is
-received, and an RMII frame whose preamble starts in the first cycle after an
-RMII reset is received. After a chip or datapath reset, frames are stored
-once ``STATUS`` bit 16 reads 1.
+would at any time, with these limits:
+
+* A frame on a link is received if its opening flag starts after a link
+  reset ends. After a chip or datapath reset it is also stored, because its
+  first pool block is needed 35 µs or more after the flag, when the pool is
+  ready.
+* An RMII frame is received only if ``rmii_crs_dv`` is low at the first two
+  ``rmii_ref_clk`` edges after the reset ends. A frame whose ``rmii_crs_dv``
+  is already high then, or that was under way in the reset, is ignored whole
+  and not counted, because the chip cannot tell where it began.
+* A register request is executed if its frame is received by that rule.
 
 Lossless region
 ---------------
@@ -495,8 +581,8 @@ Lossless region
 Inside the region below each direction carries full load with no loss. Outside
 it the chip drops whole frames and counts them: pool drops (64 + l), lost
 fragments (80 + b) and dropped packets (104 + b) on the way to Ethernet, and
-staging full (124) on the way to the line. The specification derives the
-region in its section Sizes and margins.
+staging full (124) on the way to the line. *Ruidoso-IWF specification*
+derives the region in its section Sizes and margins.
 
 .. list-table::
    :header-rows: 1
@@ -515,8 +601,9 @@ region in its section Sizes and margins.
      - One 16-link bundle at 2 ms, average fragment 160 bytes at ``WINDOW``
        64
    * - Loss timer
-     - ``BUNDLE_TIMER`` at least Δ + F / 256 ms for each bundle
-     - 3 ms for 2 ms at 256-byte fragments
+     - (``BUNDLE_TIMER`` − 1) × 8.77 µs ≥ Δ + (F + 13) × 8 × 1.2 / 2,048 ms
+       for each bundle
+     - 373 for 2 ms at 256-byte fragments, above the reset value of 342
    * - Transmit staging
      - s(P_max) + Σ max(0, β − n·Q) ≤ 2,048 bytes, each VLAN shaped to its
        bundle's line rate with burst β

@@ -8,14 +8,16 @@ order, joined into packets and sent on Ethernet as frames tagged with the
 bundle's VLAN. Tagged frames from Ethernet are cut into fragments and spread
 over the member links of their bundle. A host on the Ethernet side sets the
 chip up and runs PPP negotiation through frames of EtherType ``0x88B5``. The
-chip is one flat level in IHP SG13G2 with about 32,000 cells and ten SRAMs,
-and it runs from a 116.736 MHz core clock, 57 times the E1 bit rate.
+chip is one flat level in IHP SG13G2 with ten SRAMs, and it runs from a
+116.736 MHz core clock, 57 times the E1 bit rate. The first synthesis of the
+complete RTL, with a resequencer window of 64, gives 71,614 cells, of which
+16,794 are registers.
 
 What you can see at the pins, the registers and the counters is specified in
 *Ruidoso-IWF interface*, and a testbench is written from that document. This
 one gives the structure behind it and derives the sizes and margins that the
-fixed memories allow. The resequencer's protocol, its models and their
-counterexamples are in the resequencer document.
+fixed memories allow. The resequencer's two protocol models, what they leave
+out and their counterexamples are described in *Resequencer models*.
 
 Data flow
 ---------
@@ -46,8 +48,8 @@ resequencer (``reseq``). A status takes part in ingest only when the written
 flag of the same frame has arrived. Ingest stores a fragment's head block in
 slot ``seq mod WINDOW`` of its bundle's window. Release tests the slot at the
 bundle's expected number and releases the fragment, declares it lost, or
-waits. A control frame bypasses the window and goes straight to the egress
-queue. Reassembly (``reassembly``) joins the released fragments of each bundle
+waits. A control frame bypasses the window and goes through reassembly
+straight to the egress queue. Reassembly (``reassembly``) joins the released fragments of each bundle
 into one packet chain and puts only complete packets into the egress queue
 (``egress_queue``), in the order in which they complete, so one bundle never
 holds up another.
@@ -80,10 +82,79 @@ time and sends flags, address and control, the entry, the FCS and stuffed
 zeros, one bit on each transmit enable.
 
 The configuration unit (``config_regs``) executes the register requests that
-the classifier hands it, queues a reply for each, and holds the settings and
-the soft reset requests. The counters unit (``counters``) keeps 128 counters in
+the classifier hands it and queues a reply for each, up to four. It drops a
+request that finds four replies waiting, and it holds the settings and the
+soft reset requests. The counters unit (``counters``) keeps 128 counters in
 the spare words of the descriptor SRAM and adds one for each event with a read
 and a write.
+
+Resequencer and reassembly
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each link has its own status register in the resequencer. It holds the control
+mark and sequence number of the frame that the link closed last, and the head
+block that arrives with the written flag. Ingest takes one complete status per
+cycle, in turn after the last link served, and judges it in a second stage
+against the bundle of the link.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Status
+     - Outcome
+   * - Control frame
+     - Passed to reassembly as a frame of its link, whatever the link's
+       bundle settings
+   * - Fragment from a link that is not an enabled member of an enabled
+       bundle
+     - Rejected and freed, counted in 88 + b for the bundle in the link's
+       settings
+   * - First fragment of a learning bundle
+     - Sets the expected number and is stored
+   * - Number before the expected one
+     - Rejected and freed (88 + b)
+   * - Number less than ``WINDOW`` after the expected one, slot free
+     - Stored in slot ``seq mod WINDOW``. The link's ahead flag is set unless
+       the number is the expected one.
+   * - Number less than ``WINDOW`` after the expected one, slot taken
+     - Rejected and freed as a duplicate (88 + b)
+   * - Number ``WINDOW`` or more after the expected one
+     - Held in the second stage, while the release declares fragments lost
+       until the number fits the window
+   * - Fragment of a bundle that a bundle reset is clearing
+     - Held until the clearing ends
+
+Release visits the eight bundles in turn, one per cycle, and tests the slot at
+the bundle's expected number. A stored fragment is released, and so is one
+that ingest writes into that slot in the same cycle. An empty slot is declared
+lost (80 + b) when every enabled member link is ahead, when the loss timer
+has expired, or while a fragment beyond the window is held. Otherwise the
+bundle waits. Each release or loss adds one to the expected number, modulo
+2\ :sup:`12` or 2\ :sup:`24`, and clears the ahead flag of every link whose
+last stored number had that slot.
+
+The loss timer counts in units of 1,024 core cycles while the bundle waits
+with an empty expected slot and at least one stored fragment, and it restarts
+at every release or loss. The unit counter runs freely, so with
+``BUNDLE_TIMER`` set to T the expected fragment is declared lost between T − 1
+and T units after the wait began.
+
+After every reset a bundle is learning, and its first fragment sets the
+expected number. A bundle returns to learning, with one fragment counted lost,
+once its window is empty and either of two things happens: the link that
+delivered the newest number delivers one before the expected number, which
+only a peer that restarted its numbering does, or a fragment beyond the
+window is held, which follows an outage of more than ``WINDOW`` fragments.
+
+Reassembly keeps one packet state per bundle. A fragment with the B bit starts
+a packet, and the fragments after it are linked to its chain until one with
+the E bit closes it. The packet then joins the egress queue (96 + b). A lost
+fragment drops the packet in progress, or the next one if none is in
+progress, and counts it once in 104 + b. Fragments are then freed up to the
+next fragment with the E bit, or the next one with the B bit. A B fragment
+that arrives while a packet is in progress drops that packet as well. Control
+frames join the egress queue as they come.
 
 Units
 ~~~~~
@@ -189,6 +260,58 @@ In what follows, a link carries 2.048 Mbit/s, which is 256 bytes per
 millisecond. P is a packet's IP length, so the chip stores P + 2 bytes with
 the PPP protocol field. F is a fragment's data length, and Δ the differential
 delay of a bundle in milliseconds.
+
+Cell count
+~~~~~~~~~~
+
+The first synthesis of the complete RTL (commit ``c3104aa``, ``WINDOW`` 64,
+slow corner, every register kept) gives the figures below. Its run record,
+*First synthesis and the choice of WINDOW*, has the details.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells, with 79 pads and 10 SRAMs
+     - 71,614
+   * - Registers
+     - 16,794
+   * - Standard cell area
+     - 1,326,542 µm²
+   * - SRAM area
+     - 1,435,571 µm²
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+   * - ``reseq``
+     - 7,052
+   * - ``e1_rx_engine`` × 16
+     - 3,056
+   * - ``e1_tx_engine`` × 16
+     - 1,776
+   * - ``config_regs``
+     - 948
+   * - ``fragmenter``
+     - 630
+   * - ``staging``
+     - 570
+   * - ``pool_writer``
+     - 561
+   * - Other units
+     - 2,201
+
+The resequencer is the largest unit. Its windows alone are
+8 × 64 slots of a valid bit and a 9-bit head block, 5,120 flops, and its
+status registers, ahead flags and bundle state add the rest. The design is
+about 2.2 times the estimate of 32,000 cells that the plan started from. A
+window of 32 would bring it nearer that estimate, but it cannot absorb 2 ms,
+as the Resequencer window section below shows, and 128 would double the window
+flops. ``WINDOW`` therefore stays 64. The die is sized from this netlist, as
+the Floorplan section describes.
 
 Pool
 ~~~~
@@ -382,10 +505,43 @@ a 16-link bundle at 2 ms down to F̄ = 512 / (63/15 − 1) = 160 bytes, and 128
 takes it down to 69 bytes. The windows are flops, 8 × WINDOW slots of a valid
 bit and a 9-bit head block, which is 5,120 flops at 64 and 10,240 at 128.
 
-The loss timer of a bundle must outlast the wait for a late fragment, which is
-Δ plus one fragment time, 2 + 256 / 256 = 3 ms for 2 ms at 256-byte fragments.
-The timer counts in units of 1,024 core cycles (8.77 µs), and the reset value
-of ``BUNDLE_TIMER`` is 342 units, 342 × 1,024 × 8.566 ns = 3.0 ms.
+The loss timer of a bundle must outlast the wait for a late fragment. The wait
+starts when a later fragment is stored, and that fragment started no earlier
+than the late one, so the wait is at most Δ plus the line time L of the
+longest fragment. On the line a fragment carries up to 13 bytes besides its
+data (flag, address, control, protocol, a 4-byte MP header and FCS-32), and
+zero insertion adds up to one bit in six. For F = 256 that is
+(256 + 13) × 8 × 1.2 = 2,582 bits, L = 1.26 ms, and 1.05 ms without stuffed
+zeros. The timer counts in units of 1,024 core cycles (8.77 µs) and expires
+between T − 1 and T units, so ``BUNDLE_TIMER`` must satisfy
+(T − 1) × 8.77 µs ≥ Δ + L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Δ (ms)
+     - F (bytes)
+     - Δ + L, worst stuffing (ms)
+     - Least T
+   * - 2
+     - 256
+     - 3.26
+     - 373
+   * - 2
+     - 128
+     - 2.66
+     - 305
+   * - 1
+     - 256
+     - 2.26
+     - 259
+
+The reset value of ``BUNDLE_TIMER`` is 342 units, which expires after 2.99 ms
+at the earliest. At 2 ms that covers fragments of up to 198 bytes of data with
+the worst zero insertion, and 240 bytes with none, so for 2 ms at 256-byte
+fragments you must write 373 or more. A
+longer timer only delays the loss of a fragment that is really missing, since
+a loss is declared at once when every member link is ahead.
 
 Transmit region
 ~~~~~~~~~~~~~~~
@@ -482,38 +638,46 @@ edge of ``e1_tx_clk``, 28 core cycles (240 ns) after the data changed.
 Special cases
 -------------
 
-The second review of the plan asked for six rules. The chip follows them as
-stated here.
+The second review of the plan worked six cases at limits and resets through
+it. The chip follows the rules below, and the review table lists each case
+with its outcome.
 
 Status before the last word
    The status can arrive before the frame's last word is written, because the
    engine sends it at the flag while the word and the close still wait for the
-   pool writer. Release waits for the written flag, as the previous section
-   describes. A frame that lost data to an empty pool is marked dropped with
+   pool writer. Release waits for the written flag, as the End-of-fragment
+   status section describes. A frame that lost data to an empty pool is marked dropped with
    its written flag and is never ingested.
 
 Bundle with no working link
-   When a bundle is enabled but none of its member links is enabled, the
-   fragmenter discards its staged packets block by block and counts each one
-   in counter 127. New packets for the bundle are still staged and discarded
-   the same way, so they are counted too. A packet that the host relays to a
-   disabled link is discarded and counted in the same counter. A disabled
-   bundle has no VLAN, so its frames count as VLAN misses (counter 122).
+   When a bundle is disabled, or none of its member links is enabled, the
+   fragmenter discards the packet at the head of its list block by block and
+   counts it in counter 127, so the other lists keep their staging. New
+   packets for the bundle are still staged and discarded the same way, so
+   they are counted too. A packet that the host relays to a disabled link is
+   discarded and counted in the same counter. A disabled bundle matches no
+   VLAN, so tagged frames for it count as VLAN misses (counter 122).
 
 Link disabled or reset in mid-frame
    A receive engine that loses its enable, or gets a link reset, in the middle
    of a frame first completes the word request it has outstanding, then sends
    an abort that returns the frame's partial chain, and only then goes idle.
-   Its clock gate stays open until the engine is no longer busy. A transmit
-   engine that gets a link reset ends the frame in progress with an abort and
-   goes on with flags. One that loses its enable holds its pin at 1, which the
-   far end also takes as an abort. Either way the link's queue is emptied.
+   Its clock gate is enabled by the link's enable, its busy flag, the busy
+   flag one cycle late and the link reset, so it stays open until the abort
+   is granted and one cycle after. A transmit engine that gets a link reset
+   ends the frame in progress with an abort and goes on with flags. One that
+   loses its enable holds its pin at 1, which the far end also takes as an
+   abort. Either way the link's queue is emptied.
 
 Expected number after a reset
-   After any reset a bundle is learning. The first fragment that it ingests
-   sets the expected number. A bundle whose links deliver only old fragments
-   for a whole loss-timer period, while fragments keep arriving, returns to
-   learning, so that a peer that restarted its numbering is followed.
+   After any reset a bundle is learning, and the first fragment that it
+   ingests sets the expected number. A peer that was not reset therefore
+   goes on from its own numbers without a pause. A bundle also returns to
+   learning once its window is empty, when the link that delivered the newest
+   number delivers one before the expected number, or when a fragment beyond
+   the window arrives, as the Resequencer and reassembly section states. A peer that
+   restarted its numbering, or an outage of more than ``WINDOW`` fragments,
+   costs one lost fragment and no wait.
 
 RMII domain reset
    A reset of either side clears both pointers of both FIFOs on both sides.
@@ -523,8 +687,9 @@ RMII domain reset
    the frame it was sending and returns its chain uncounted.
 
 Window size
-   ``WINDOW`` is 64 or 128. The Resequencer window section shows why 32 cannot
-   absorb 2 ms.
+   ``WINDOW`` is 64 or 128, and the chip is built with 64. The Resequencer
+   window section shows why 32 cannot absorb 2 ms, and the Cell count section
+   why 128 is not used.
 
 Clocks and modes
 ----------------
@@ -641,55 +806,107 @@ Resets
 ------
 
 ``rst_n`` asserts asynchronously and is released in each domain by its own
-synchronizer. The configuration unit can reset the RMII domain, the datapath,
-one link or one bundle. No port accepts a transfer while the logic behind it
-is in reset. The effect of each reset at the pins is given in
-*Ruidoso-IWF interface*, section Resets.
+synchronizer, two flops clocked by that domain's clock. The configuration
+unit can also reset the RMII domain alone, the datapath alone with the
+settings kept, one link or one bundle. What each reset does at the pins is
+given in *Ruidoso-IWF interface*, section Resets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 24 58
+   :widths: 14 22 64
 
    * - Reset
      - Source
-     - Reaches
+     - What it reaches and does
    * - Pad
      - ``rst_n``
-     - ``core_rst_n`` (configuration registers), ``dp_rst_n`` (every other
-       core unit) and ``rmii_rst_n``
+     - All three domain resets: ``core_rst_n`` (configuration registers and
+       the transmit bit timing), ``dp_rst_n`` (every other core unit) and
+       ``rmii_rst_n`` (the MAC and the RMII ends of both FIFOs). Every
+       setting takes its reset value.
    * - Datapath
      - ``CONTROL.datapath_reset``
-     - ``dp_rst_n`` and ``rmii_rst_n``. The configuration registers keep
-       their values, and the counters are cleared.
+     - ``dp_rst_n`` and ``rmii_rst_n``. The settings are kept, the counters
+       are cleared, every buffered frame and packet is lost, and every bundle
+       learns again. The transmit bit timing and ``e1_tx_clk`` run on.
    * - RMII domain
      - ``CONTROL.rmii_reset``
-     - ``rmii_rst_n`` only. The core ends of both FIFOs close.
+     - ``rmii_rst_n`` alone. Both FIFOs are emptied, their core ends close,
+       the egress abandons the frame it was sending and the classifier drops
+       the frame it was taking.
    * - Link
      - ``LINK_RESET`` bit l
-     - Receive engine, transmit engine and queue of link l
+     - Receive engine, transmit engine and queue of link l, for one cycle.
+       The settings are kept.
    * - Bundle
      - ``BUNDLE_RESET`` bit b
-     - Window, chains, ahead flags and partial packet of bundle b, and its
-       transmit numbering
+     - Window, stored fragments, ahead flags and partial packet of bundle b,
+       and its transmit numbering. Disabling the bundle does the same on the
+       receive side.
 
-A soft reset request is held for 16 core cycles (137 ns), which is more than
-the three cycles of the RMII clock (60 ns) that the far end of a FIFO needs to
-see it. The request comes from a scan flop, so it is blocked in test mode.
+A soft reset request is held for 16 core cycles (137 ns). The far end of a
+FIFO needs three cycles of its own clock to see a reset (60 ns on the RMII
+side), so both ends of both FIFOs always clear. The request comes from a scan
+flop, so it is blocked in test mode, where the synchronizers pass ``rst_n``
+straight through and the tester owns every reset.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Port
+     - Behind it
+     - While that logic is in reset
+   * - ``e1_rx_clk``, ``e1_rx_data``
+     - Receive engine
+     - The synchronizers are held at 0, so no bit is sampled. A link reset
+       lasts one cycle and makes the engine hunt for the next flag.
+   * - ``e1_tx_data``
+     - Transmit engine
+     - Held at 1
+   * - ``e1_tx_clk``
+     - Transmit bit timing
+     - Low during a pad reset only
+   * - ``rmii_crs_dv``, ``rmii_rxd``, ``rmii_rx_er``
+     - MAC receive side
+     - Ignored. After the reset a frame is taken only from a carrier that
+       starts later, so a frame already under way is ignored whole.
+   * - ``rmii_tx_en``, ``rmii_txd``
+     - MAC transmit side
+     - ``rmii_tx_en`` held at 0
+   * - Register requests
+     - Classifier and configuration unit
+     - Not taken. Requests reach the configuration unit only through the
+       classifier, which is in the datapath, and through the receive FIFO,
+       whose core end is closed while either side is in reset.
+   * - FIFO ends
+     - ``cdc_fifo``
+     - Each end stays closed, full to its writer and empty to its reader,
+       until the other side is out of reset. Both pointers are then 0.
+   * - Pool allocation
+     - Free list
+     - No block is given until all 384 are linked into the list
 
 After a pad or datapath reset the free list writes the next field of all 384
 descriptors while the counters unit clears its 128 words. Both share the
-descriptor SRAM, so this takes about 512 cycles, 4.4 µs, and
+descriptor SRAM, so this takes about 512 cycles (4.4 µs), and
 ``CONTROL.datapath_reset`` reads 1 and ``STATUS`` bit 16 reads 0 until it is
-done. A frame that arrives meanwhile finds no free block and counts as a pool
-drop.
+done. A frame that needs a block meanwhile counts as a pool drop. A frame
+whose opening flag starts after the reset needs its first block only after
+its first stored word, at least 72 line bits (35 µs) later, so it is stored.
 
 A link reset cuts the frame in progress in both directions, as the Special
-cases section states, and empties the link's queue. A bundle reset clears the
-bundle's window, frees every chain in it and its partial packet, clears its
-ahead flags and puts it into learning. On the transmit side it restarts the
-bundle's numbering at 0 with the next packet that the fragmenter takes up. The
-packet being fragmented keeps its numbers, and staged packets and queued
-fragments are kept.
+cases section states, and empties the link's queue. A bundle reset makes the
+resequencer walk the bundle's window slot by slot and free every stored
+fragment, and reassembly free the partial packet. The ahead flags are cleared
+and the bundle is learning again when the walk ends. The release visits the
+bundle once in eight cycles, so the walk takes 8 × (``WINDOW`` + 1) cycles
+(4.5 µs at 64), and longer while reassembly's job queue is full. Fragments that arrive meanwhile are held, not lost. On the
+transmit side the bundle's numbering restarts at 0 with the next packet that
+the fragmenter takes up. The packet being fragmented keeps its numbers, and
+staged packets and queued fragments are kept.
 
 Floorplan
 ---------
@@ -697,27 +914,51 @@ Floorplan
 Die and core
 ~~~~~~~~~~~~
 
-The core is sized for 53% utilization at RTL freeze, counted as standard cells
-and macros over the core area with the keep-out included. The nine 2P macros
-take 9 × 685.49 × 219.77 µm² and the 1P macro 416.64 × 191.34 µm², 1.436 mm²
-in all. With an estimated 0.8 mm² of cells the core is
-(0.8 + 1.436) / 0.53 = 4.22 mm², 2.054 mm on a side. Each side adds 70 µm of
-seal ring offset, the 70 µm bond pad, the 180 µm pad cell and about 17 µm of
-core ring (a 4.5 µm offset and two 5 µm rings 2 µm apart), 337 µm in all, so
-the die is 2.054 + 2 × 0.337 = 2.73 mm square, and the core 2,730 − 674 =
-2,056 µm. The cell area is an estimate
-until the first synthesis of the whole chip, and the core is derived again
-from the placed area at RTL freeze.
+The die is square, and its core is sized for 53% utilization, counted as
+standard cells and macros over the core area with the keep-out included. The
+trial floorplan is sized from the first synthesis of the complete RTL, and the
+die is derived again in the same way from the placed area at RTL freeze.
 
-Between the corner cells each side has 2,730 − 2 × (140 + 180) = 2,090 µm of
-pad row, room for 26 pad cells of 80 µm. The west side, the fullest, needs 23.
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area or length
+   * - Standard cells in the netlist
+     - 1,326,542 µm²
+   * - Swap of 16,794 flops to scan flops, 14.515 µm² each
+     - 243,768 µm²
+   * - Nine 2P macros (685.49 × 219.77 µm) and one 1P macro
+       (416.64 × 191.34 µm)
+     - 1,435,571 µm²
+   * - Total
+     - 3,005,881 µm²
+   * - Core at 53%: 3,005,881 / 0.53 = 5.67 mm²
+     - 2,381 µm square
+   * - Each side: 70 µm seal ring offset, 70 µm bond pad, 180 µm pad cell,
+       17 µm core ring (4.5 µm offset, two 5 µm rings 2 µm apart)
+     - 337 µm
+   * - Die: 2,381 + 2 × 337
+     - 3,055 µm square
+
+The estimate that the plan began with, 0.8 mm² of cells for about 32,000
+cells, gave a die of 2.73 mm. The first synthesis has about 1.7 times that
+cell area, so the die grows to 3.055 mm. Clock tree buffers, hold buffers and
+repair are not in this netlist, so they raise the trial floorplan's
+utilization above 53% until the die is derived again at RTL freeze.
+
+Between the corner cells each side has 3,055 − 2 × (140 + 180) = 2,415 µm of
+pad row, room for 30 pad cells of 80 µm. The west side, the fullest, needs 23.
 
 Pads
 ~~~~
 
 The E1 pads keep the line interface's board order. Link 0 starts at the east
 end of the north side and the links run counter-clockwise, each as
-``rx_clk``, ``rx_data``, ``tx_data``. Pads are spread evenly along each side.
+``rx_clk``, ``rx_data``, ``tx_data``. Pads are spread evenly along each side,
+except that the south and east rows stop short of the keep-out, so that the
+pad slots in front of it stay free for the process monitor's own pads.
 
 .. list-table::
    :header-rows: 1
@@ -759,13 +1000,16 @@ end of the north side and the links run counter-clockwise, each as
      - 18
 
 Supply pads sit on every side because thirty supply and signal pads on the east
-side alone would need a die of about 3.04 mm.
+side alone would need 2,400 µm of pad row, and the east row between the
+keep-out and the north-east corner is 1,812 µm long. The pitch is 127.1 µm on
+the north side, 105.0 µm on the west, 95.4 µm on the south and 100.7 µm on the
+east.
 
 Keep-out
 ~~~~~~~~
 
 The process monitor's keep-out takes 6% of the core at its south-east corner,
-a square of √0.06 × 2,056 = 504 µm, rounded up to 134 rows (506.5 µm). It
+a square of √0.06 × 2,381 = 583 µm, rounded up to 155 rows (585.9 µm). It
 holds no cells and a routing blockage on Metal1 to Metal5, and the core grid
 crosses it.
 
@@ -774,9 +1018,10 @@ SRAM block
 
 All ten SRAMs form one block in the centre and west of the core, north of the
 keep-out, in two columns of five rows. Every pin of these macros lies on one
-long edge, so rows are turned in pairs to face each other across a 120 µm
+long edge, so rows are turned in pairs to face each other across a 100 µm
 channel, back to back rows are 40 µm apart, and the top row faces the north
-band. The columns are 40 µm apart.
+band. The columns are 40 µm apart, and no cell comes within 30 µm of a
+macro.
 
 .. list-table::
    :header-rows: 1
@@ -806,10 +1051,11 @@ band. The columns are 40 µm apart.
      - Pool bank 5
      - north
 
-The block starts 10 µm above the keep-out and is
-5 × 219.77 + 2 × 120 + 2 × 40 = 1,419 µm tall. In the 2,056 µm core that
-leaves a south band of about 516 µm over the keep-out's height and a north
-band of about 120 µm. The west column starts 195 µm from the west core edge.
+The block starts on the first cell row above the keep-out and is
+5 × 219.77 + 2 × 100 + 2 × 40 = 1,379 µm tall. In the 2,381 µm core that
+leaves a south band of 586 µm, the keep-out's height, and a north band of
+about 415 µm. The east column is 450 µm wide, so the west column starts
+2,381 − 450 − 2 × 685.49 − 40 = 520 µm from the west core edge.
 The channels hold the pool writer, the staging and queue logic and the read
 data flops.
 
@@ -826,7 +1072,7 @@ Power grid
 ~~~~~~~~~~
 
 Signals use Metal1 to Metal5. The core grid is a TopMetal1 and TopMetal2 mesh
-of 2.2 µm stripes at a 75.6 µm pitch, joined to a core ring that only the five
+of 2.2 µm stripes at a 37.8 µm pitch, joined to a core ring that only the five
 core pad pairs feed. Metal1 rails carry it to the cells. Over each SRAM, 3 µm
 Metal5 straps at a 30 µm pitch reach the macro's Metal4 supply pins, since the
 macros block Metal1 to Metal4.
@@ -918,17 +1164,43 @@ Test plan
 ---------
 
 The testbench is self-checking and written from *Ruidoso-IWF interface* by
-someone other than the RTL's author, with a reference model. Its runs are
-listed with the testbench. They cover at least:
+someone other than the RTL's author, with a reference model. Each run is
+selected with ``+test=NAME`` and ends in ``BENCH PASS`` or ``BENCH FAIL``.
 
-* sustained full load in both directions, which measures the cycles per bit of
-  every engine and gives the activity for power
-* the receive and transmit region edges of this document, and one run beyond
-  each edge that must show the drops in the counters
-* each reset alone in mid-traffic, and an access in the first cycle after each
-  reset ends
-* each case of the plan review and of the Special cases section, and each
-  counterexample of the resequencer models
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - Full load on all sixteen links in both directions, a 2-link and a
+       14-link bundle at the transmit edge of the region. Prints
+       ``FIGURE cycles_per_bit`` and gives the activity for power.
+   * - ``skew``
+     - A 16-link bundle with one link 2 ms late at the receive edge
+       (766-byte packets, the late link first in each round), then mixed
+       lengths up to 1,500 bytes, then pool exhaustion and recovery
+   * - ``control``
+     - LCP between fragments under differential delay, IPCP through a bundle
+       in both directions, LCP relayed to links
+   * - ``sequence``
+     - Idle link across a 12-bit wrap, a fragment aimed at the loss timer's
+       expiry, loss by every link ahead, and the resequencer models' cases
+   * - ``errors``
+     - Every receive error on both sides, and a backed-up bundle whose only
+       link is disabled
+   * - ``registers``
+     - Every register, reset values, unused addresses and all counters
+   * - ``resets``
+     - Link reset and disable in mid-frame, bundle reset in mid-traffic, pad
+       reset with transfers in the first cycle after it
+   * - ``domains``
+     - RMII domain resets with requests at growing delays, and a datapath
+       reset with 24-bit numbers near 9,000,000
+   * - ``clocks``
+     - Sixteen fragments closing in the same bit, and receive clocks at
+       ±50 ppm
 
 .. list-table::
    :header-rows: 1
