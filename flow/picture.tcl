@@ -16,5 +16,10 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbSWire_destroy $wire
   }
 }
-save_image -width 800 $::env(PICTURE)
+
+# Draw at 2 um a pixel, because a coarser drawing leaves the standard cells
+# out, then scale the drawing down to a small file
+set full [file rootname $::env(PICTURE_DEF)]_full.png
+save_image -resolution 2.0 $full
+exec magick $full -resize 800x800 -colors 64 $::env(PICTURE)
 puts "picture: $::env(PICTURE)"

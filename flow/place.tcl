@@ -37,6 +37,10 @@ write_verilog $out_dir/placed.v
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $out_dir/placed_setup.rpt
 report_design_area
 report_tns
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $out_dir/placed_hold.rpt
 set worst [sta::worst_slack -max]
 puts [format "place: worst setup slack %.3f ns, target %.2f ns, %s" $worst $setup_target_ns \
   [expr {$worst >= $setup_target_ns ? "met" : "missed"}]]
+
+# Hold is repaired once the clock trees exist, so this figure is ideal-clock only
+puts [format "place: worst hold slack %.3f ns with ideal clocks" [sta::worst_slack -min]]

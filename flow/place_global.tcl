@@ -11,8 +11,9 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-# Output flops and engines by their pads
+# Output flops and engines by their pads, read-data flops by their SRAMs
 source $flow_dir/port_flops.tcl
+source $flow_dir/sram_flops.tcl
 source $flow_dir/engine_regions.tcl
 
 # Place, then legalize so the checks and the chain order see real sites.
@@ -91,14 +92,33 @@ foreach inst [$block getInsts] {
 }
 
 # Endpoints without a constraint
-check_setup -verbose -unconstrained_endpoints > $out_dir/place_global_unconstrained.rpt
-set report [open $out_dir/place_global_unconstrained.rpt]
-set unconstrained [string trim [read $report]]
+check_setup -verbose -unconstrained_endpoints > $out_dir/place_global_endpoints.rpt
+set report [open $out_dir/place_global_endpoints.rpt]
+set listed {}
+foreach line [split [read $report] \n] {
+  if {[regexp {^\s+(\S+)$} $line -> name]} {
+    lappend listed $name
+  }
+}
 close $report
 
+# The timer also lists the synchronizer inputs, which only a set_max_delay
+# from their unclocked ports bounds. Keep the endpoints that no check bounds.
+set unconstrained {}
+foreach name $listed {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq "" || [get_property $pin slack_max] eq "INF"} {
+    lappend unconstrained $name
+  }
+}
+puts "place_global: [llength $unconstrained] of [llength $listed] listed endpoints have no bound"
+
 puts "place_global: $open_supplies open supply pins, $open_grids broken supply nets, $bad_macros illegal macros"
-if {$unconstrained ne ""} {
-  puts $unconstrained
+foreach pin $unconstrained {
+  puts "place_global: unconstrained endpoint $pin"
 }
 if {$open_supplies || $open_grids || $bad_macros || $unconstrained ne ""} {
   error "place_global: the placed design fails its checks"
