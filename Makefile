@@ -41,23 +41,23 @@ include tools/flow.mk
 include tools/equivalence.mk
 
 # Function checks
-FUNCTION_CHECKS := lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench
 
 .PHONY: function
 function:
 	@echo "function: $(FUNCTION_CHECKS)"
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
 # Early sign-off on the placed design
 .PHONY: early
 early: $(OUT_DIR)/place_global.def
 	@echo "early: constraints of every mode on $<"
-	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/early
 
 # Continuous integration
 # Every step runs, so one report shows all failures. Steps after the flow need its placed design.
 CI_STEPS := function place_global check_floorplan equivalence early
-CI_RESULTS := build/ci/results.txt
+CI_RESULTS ?= build/ci/results.txt
 
 .PHONY: ci
 ci:
@@ -85,7 +85,7 @@ PROJECT_CHECKS := check_floorplan
 signoff: $(OUT_DIR)/synth.v $(OUT_DIR)/final.def $(OUT_DIR)/final.gds
 	@echo "signoff: every check"
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	    echo "signoff: $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \

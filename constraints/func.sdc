@@ -62,6 +62,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
     # Data and the forwarded clock leave on the same core_clk edge. Move the setup launch onto the
     # capture edge, since by default it is compared with the core_clk edge one period earlier.
+    # This holds because every transmit engine loads tx_data only while bit_enable is high, and
+    # tx_clock raises bit_enable in exactly the cycle that ends with tx_clk rising. Only a datapath
+    # reset moves the pins at another edge, to idle ones, and the frame is lost whichever bit the far
+    # end then samples.
     set_multicycle_path -setup -start 0 -from [get_clocks core_clk] -to $e1_tx_outputs
     # Keep the hold check on that same edge.
     set_multicycle_path -hold -start -1 -from [get_clocks core_clk] -to $e1_tx_outputs
