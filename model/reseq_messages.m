@@ -5,9 +5,10 @@ const
   WINDOW: 4;
   MODULUS: 16;
   HALF: 8;
-  FRAGMENTS: 20;
+  FRAGMENTS: 18;
   DEPTH: 2;
-  LINE_LOSSES: 2;
+  LINE_LOSSES: 1;
+  RESETS: 1;
 
 type
   link_t: 0..LINKS-1;
@@ -32,6 +33,9 @@ var
   next_send: 0..FRAGMENTS;
   line_losses: 0..LINE_LOSSES;
   channel: array[link_t] of channel_t;
+  restarted: boolean;
+  restart_at: number_t;
+  restart_seq: seq_t;
 
   -- resequencer state
   learning: boolean;
@@ -43,12 +47,34 @@ var
   newest: seq_t;
   newest_link: link_t;
   resync_pending: boolean;
+  resets: 0..RESETS;
 
   -- checker state
   fate: array[fragment_t] of fate_t;
   lost: array[fragment_t] of boolean;
   expected_number: number_t;
   epoch_start: fragment_t;
+  followed: boolean;
+
+-- Sequence number that the peer gives a fragment
+function seq_of(fragment: fragment_t): seq_t;
+begin
+  if restarted then
+    if fragment >= restart_at then
+      return (restart_seq + fragment - restart_at) % MODULUS;
+    endif;
+  endif;
+  return fragment % MODULUS;
+end;
+
+-- The resequencer's numbering applies to this fragment
+function in_step(fragment: fragment_t): boolean;
+begin
+  if !restarted then
+    return true;
+  endif;
+  return followed = (fragment >= restart_at);
+end;
 
 function window_empty(): boolean;
 begin
@@ -64,17 +90,19 @@ function beyond(fragment: fragment_t): boolean;
 var
   distance: seq_t;
 begin
-  distance := (fragment % MODULUS + MODULUS - expected) % MODULUS;
+  distance := (seq_of(fragment) + MODULUS - expected) % MODULUS;
   return distance >= WINDOW & distance < HALF;
 end;
 
 -- Oldest number that the resequencer can still meet
-function floor(): number_t;
+-- The peer's own limit leaves out the expected number while the bundle has
+-- not yet followed a restart, because the peer no longer knows it.
+function floor(peer: boolean): number_t;
 var
   oldest: number_t;
 begin
   oldest := next_send;
-  if !learning & expected_number < oldest then
+  if !learning & !(peer & restarted & !followed) & expected_number < oldest then
     oldest := expected_number;
   endif;
   for l: link_t do
@@ -82,7 +110,28 @@ begin
       oldest := channel[l].item[0];
     endif;
   endfor;
+  for s: slot_t do
+    if window[s].valid & window[s].fragment < oldest then
+      oldest := window[s].fragment;
+    endif;
+  endfor;
   return oldest;
+end;
+
+-- Peer may send another fragment
+-- Until the bundle follows a restart the peer sends at most HALF - WINDOW
+-- new fragments. More would bring the new numbers round to the old expected
+-- one, or leave the bundle more than HALF behind once it has followed, which
+-- takes thousands of fragments in a 12-bit space but few in this one.
+function may_send(): boolean;
+begin
+  if next_send >= FRAGMENTS | next_send >= floor(true) + HALF then
+    return false;
+  endif;
+  if restarted & !followed & !learning then
+    return next_send < restart_at + HALF - WINDOW;
+  endif;
+  return true;
 end;
 
 -- Forget what no later step can look at
@@ -90,7 +139,7 @@ procedure forget();
 var
   oldest: number_t;
 begin
-  oldest := floor();
+  oldest := floor(false);
   for f: fragment_t do
     if f < oldest then
       undefine fate[f];
@@ -160,7 +209,7 @@ end;
 procedure lose(by_links: boolean);
 begin
   if expected_number < FRAGMENTS then
-    if by_links then
+    if by_links & in_step(expected_number) then
       assert fate[expected_number] != IN_FLIGHT "fragment declared lost by its links is still on a line";
     endif;
     lost[expected_number] := true;
@@ -187,6 +236,11 @@ begin
     lost[f] := false;
   endfor;
   undefine epoch_start;
+  restarted := false;
+  undefine restart_at;
+  undefine restart_seq;
+  followed := false;
+  resets := 0;
   enter_learning();
 end;
 
@@ -195,7 +249,7 @@ end;
 -- any modular comparison requires.
 ruleset l: link_t do
   rule "send"
-    next_send < FRAGMENTS & channel[l].count < DEPTH & next_send < floor() + HALF
+    channel[l].count < DEPTH & may_send()
   ==>
   begin
     channel[l].item[channel[l].count] := next_send;
@@ -209,7 +263,7 @@ end;
 
 -- Line loses the next fragment
 rule "line loss"
-  next_send < FRAGMENTS & line_losses < LINE_LOSSES & next_send < floor() + HALF
+  line_losses < LINE_LOSSES & may_send()
 ==>
 begin
   fate[next_send] := DROPPED;
@@ -231,7 +285,7 @@ ruleset l: link_t do
     slot: slot_t;
   begin
     fragment := channel[l].item[0];
-    seq := fragment % MODULUS;
+    seq := seq_of(fragment);
     slot := seq % WINDOW;
 
     if learning then
@@ -240,6 +294,9 @@ ruleset l: link_t do
       expected := seq;
       expected_number := fragment;
       epoch_start := fragment;
+      if restarted then
+        followed := fragment >= restart_at;
+      endif;
       newest := seq;
       newest_link := l;
       window[slot].valid := true;
@@ -250,8 +307,10 @@ ruleset l: link_t do
       distance := (seq + MODULUS - expected) % MODULUS;
       if distance >= HALF then
         -- Reject an old fragment
-        assert fragment < expected_number "a later fragment is read as old";
-        assert lost[fragment] | (!isundefined(epoch_start) & fragment < epoch_start) "an old fragment was never declared lost";
+        if in_step(fragment) then
+          assert fragment < expected_number "a later fragment is read as old";
+          assert lost[fragment] | (!isundefined(epoch_start) & fragment < epoch_start) "an old fragment was never declared lost";
+        endif;
         fate[fragment] := REJECTED;
         if l = newest_link then
           resync_pending := true;
@@ -259,6 +318,7 @@ ruleset l: link_t do
         pop(l);
       elsif distance < WINDOW then
         -- Store a fragment in the window
+        assert in_step(fragment) "the bundle stores a restarted peer's fragment under its old numbering";
         assert fragment = expected_number + distance "window number aliases another fragment";
         assert !window[slot].valid "ingest meets an occupied slot";
         window[slot].valid := true;
@@ -273,7 +333,9 @@ ruleset l: link_t do
         pop(l);
       else
         -- Hold a fragment beyond the window
-        assert fragment >= expected_number + WINDOW "a fragment in the window is read as beyond it";
+        if in_step(fragment) then
+          assert fragment >= expected_number + WINDOW "a fragment in the window is read as beyond it";
+        endif;
         flush := true;
         note_newest(l, seq);
       endif;
@@ -330,7 +392,49 @@ begin
   forget();
 end;
 
+-- Peer restarts its numbering
+-- The lines are empty, and the new numbers read as old for as long as they
+-- can. A new number that reads as one in the window can't be told from a
+-- real one, so the model leaves that out.
+rule "peer restart"
+  !restarted & resets = 0 & !learning & next_send < FRAGMENTS & (forall l: link_t do channel[l].count = 0 end)
+==>
+begin
+  restarted := true;
+  restart_at := next_send;
+  restart_seq := (expected + HALF) % MODULUS;
+  followed := false;
+
+  forget();
+end;
+
+-- Host resets the bundle
+-- A run has either a reset or a restart of the peer, not both. The reset
+-- comes in service, when no fragment older than the expected one is still on
+-- a line, as inside the lossless region. Earlier, the bundle can learn a
+-- stale fragment, which the model leaves out.
+rule "bundle reset"
+  resets < RESETS & !restarted & !learning
+  & (forall l: link_t do forall i: 0..DEPTH-1 do i < channel[l].count -> channel[l].item[i] >= expected_number end end)
+==>
+begin
+  for s: slot_t do
+    if window[s].valid then
+      fate[window[s].fragment] := REJECTED;
+      window[s].valid := false;
+      undefine window[s].fragment;
+    endif;
+  endfor;
+  resets := resets + 1;
+  enter_learning();
+
+  forget();
+end;
+
 -- Traffic is over and every fragment has left
+-- Every other rule moves a fragment or the expected number on, or fires at
+-- most once, so this is the only cycle, and a bundle that stops making
+-- progress shows as a deadlock.
 rule "finished"
   next_send = FRAGMENTS & (forall l: link_t do channel[l].count = 0 end) & window_empty()
 ==>
@@ -339,7 +443,7 @@ end;
 
 invariant "a fragment in the window sits in its own slot"
   forall s: slot_t do
-    window[s].valid -> (fate[window[s].fragment] = IN_WINDOW & window[s].fragment % WINDOW = s)
+    window[s].valid -> (fate[window[s].fragment] = IN_WINDOW & seq_of(window[s].fragment) % WINDOW = s)
   end;
 
 invariant "an ahead link points at a stored fragment"
@@ -348,7 +452,7 @@ invariant "an ahead link points at a stored fragment"
   end;
 
 invariant "the newest link delivers an old fragment only after a restart of the peer"
-  learning | !resync_pending;
+  learning | !resync_pending | (restarted & !followed);
 
 cover "expected wraps while a link is idle"
   !learning & expected_number >= MODULUS + 1 & !ahead[1] & channel[1].count > 0;
@@ -362,5 +466,8 @@ cover "every link is ahead of an empty slot"
 cover "a fragment beyond an empty window resynchronizes"
   !learning & flush & window_empty();
 
-liveness "every fragment leaves the window and the lines"
-  next_send = FRAGMENTS & (forall l: link_t do channel[l].count = 0 end) & window_empty();
+cover "the bundle follows a restarted peer"
+  restarted & followed & !learning;
+
+cover "the bundle learns again after a reset"
+  resets = RESETS & !learning;

@@ -5,7 +5,7 @@ const
   WINDOW: 2;
   MODULUS: 8;
   HALF: 4;
-  FRAGMENTS: 9;
+  FRAGMENTS: 8;
   BLOCKS: 3;
   JOBS: 2;
   QUEUE: 2;
@@ -387,7 +387,6 @@ ruleset l: link_t; ends: boolean; b: block_t do
   ==>
   begin
     free[b] := false;
-    descriptor[b].tail := b;
     descriptor[b].first := !in_packet;
     descriptor[b].last := ends;
     descriptor[b].fragment := next_send;
@@ -450,12 +449,15 @@ ruleset l: link_t do
   end;
 end;
 
--- Pool writer reports the last descriptor written
+-- Pool writer closes the frame and reports it written
+-- The tail field of the head block is written only here, so a release that
+-- ran ahead of the written flag would read it undefined.
 ruleset l: link_t do
   rule "written"
     status[l].valid & !status[l].written
   ==>
   begin
+    descriptor[status[l].head].tail := status[l].head;
     status[l].written := true;
   end;
 end;

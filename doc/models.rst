@@ -1,0 +1,340 @@
+Resequencer models
+==================
+
+The resequencer's protocol is checked in two Murphi models before and beside
+its RTL. The message model follows numbered fragments from the peer over the
+links into one bundle's window and out of it, and asks whether the numbering
+rules (window, ahead flags, loss timer, learning and resynchronization) hold
+for every order in which the links deliver. The pipeline model follows the
+same bundle through ingest, release and reassembly clock by clock, with the
+status registers, the window, the job queues, the packet state, the egress
+queue, the descriptors and the free list, and asks whether every pool block
+stays accounted for and every packet leaves whole and in order. Both models
+are small, two links and a handful of fragments, which is the smallest size
+at which two links can race for one slot and numbers can wrap.
+
+The models describe the resequencer as the *Ruidoso-IWF specification*
+states it in its sections Resequencer and reassembly and Special cases. Where
+the RTL and a model differ, the specification decides, and the difference is
+a fault of one of them.
+
+Running the models
+------------------
+
+``make model`` translates each model with rumur into C, compiles it with
+``-O2 -mcx16`` and runs the verifier on four threads. It runs both models even
+when the first one fails, prints each model's result and state count, and
+fails if either model fails or runs longer than five minutes. The full output
+of each run, with the error trace of any failure, is in
+``build/model/NAME.log``. The target is not part of CI.
+
+The message model is checked with deadlock detection of the stuck kind, so a
+state without any successor is an error. The pipeline model uses the
+stuttering kind, because its clock rule always has a successor and a stuck
+pipeline shows as a state that only repeats itself.
+
+Every field that no later step reads is undefined (``undefine``) as soon as it
+goes idle: a free block's descriptor, an empty slot's head block, an empty
+job's fields, the checker's record of fragments that can no longer arrive.
+Without this the same situation is counted many times over and the state
+space grows by orders of magnitude.
+
+Message model
+-------------
+
+The peer numbers fragments in one sequence space and sends each on a link of
+its choice. Each link is a FIFO, so fragments keep their order per link but
+not across links. A link may stay idle for any length of time, and a fragment
+may be lost on the line. The resequencer ingests the fragment at the head of
+any link, and releases, declares lost or resynchronizes whenever the rules of
+the specification allow. The loss timer may expire at any moment while the
+bundle waits with a stored fragment, so every timer setting is covered. The
+peer may restart its numbering once, and the host may reset the bundle once,
+though not both in one run.
+
+A checker numbers the fragments in sending order and follows each one (unsent,
+on a line, lost on the line, in the window, released, rejected). The sequence
+number that the resequencer sees is the checker's number modulo the small
+sequence space, so the space wraps within a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Constant
+     - Value
+     - Meaning
+   * - ``LINKS``
+     - 2
+     - Member links of the bundle
+   * - ``WINDOW``
+     - 4
+     - Window slots
+   * - ``MODULUS``, ``HALF``
+     - 16, 8
+     - Sequence space and the distance from which a number reads as old
+   * - ``FRAGMENTS``
+     - 18
+     - Fragments the peer sends, so the expected number wraps once
+   * - ``DEPTH``
+     - 2
+     - Fragments on one line at a time
+   * - ``LINE_LOSSES``
+     - 1
+     - Fragments lost on the lines in one run
+   * - ``RESETS``
+     - 1
+     - Bundle resets in one run
+
+The checks are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Failing state
+   * - Data
+     - A released fragment is not the expected one, a stored fragment is not
+       the one its distance names, or a fragment sits in a slot other than its
+       own
+   * - Order
+     - A later fragment reads as old or as beyond the window, or an old
+       fragment is rejected that was never declared lost and lies after the
+       bundle's learning point
+   * - Loss by links
+     - A fragment is declared lost because every link is ahead while it is
+       still on a line
+   * - Ahead flags
+     - An ahead link points at an empty slot
+   * - Resynchronization
+     - The link with the newest number delivers an old fragment although the
+       peer never restarted
+   * - Restart
+     - The bundle stores a fragment of a restarted peer under its old
+       numbering
+   * - Deadlock
+     - Fragments remain to be sent or delivered and no rule can fire
+
+Covers show that the model reaches the cases it exists for: the expected
+number wrapping while a link is idle, a fragment beyond the window forcing a
+loss, every link ahead of an empty slot, a fragment beyond an empty window
+resynchronizing, the bundle following a restarted peer, and the bundle
+learning again after a reset. A cover that is never reached fails the run.
+
+Pipeline model
+--------------
+
+One rule is one edge of ``core_clk`` for the resequencer. In that edge the
+fragment in ingest stage 2 is classified against the bundle, the release tests
+the slot at the expected number, a bundle reset walks one slot, and stage 1
+picks a complete status for the next edge, in the same order and with the same
+bypass as the RTL. The release may take the bundle's turn or not in any edge,
+which covers the eight-bundle round robin. The receive engines, the pool
+writer's written flag, the loss timer, the host's bundle reset, reassembly and
+egress are separate rules that can fire between any two edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Table
+     - Contents
+   * - Descriptors
+     - One entry per block: next block, tail, B and E marks. The tail of a
+       fragment's head block is written with the written flag, as the pool
+       writer does when it closes the frame.
+   * - Free list
+     - A free bit per block
+   * - Status registers
+     - One per link: valid, written, sequence number, head block
+   * - Ingest stage 2
+     - The link whose status is being classified
+   * - Window
+     - Valid bit and head block per slot, ahead flag and slot per link,
+       expected number, learning, flush, expired, newest number and link,
+       resynchronization pending, reset pending and clearing
+   * - Job queue and side register
+     - Release, loss, free and reset-packet jobs in order, and one rejected
+       chain waiting to be freed
+   * - Reassembly
+     - Packet state (idle, assembling, discarding), head and tail
+   * - Egress queue
+     - Head and tail of each complete packet
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Constant
+     - Value
+     - Meaning
+   * - ``LINKS``
+     - 2
+     - Member links of the bundle
+   * - ``WINDOW``
+     - 2
+     - Window slots
+   * - ``MODULUS``, ``HALF``
+     - 8, 4
+     - Sequence space and the distance from which a number reads as old
+   * - ``FRAGMENTS``
+     - 8
+     - Fragments the peer sends before traffic drains and starts again
+   * - ``BLOCKS``
+     - 3
+     - Pool blocks, one per fragment, declared as a scalarset
+   * - ``JOBS``, ``QUEUE``
+     - 2, 2
+     - Depth of the job queue and of the egress queue
+   * - ``LOSSES``
+     - 1
+     - Fragments lost on the line or dropped for want of a block
+
+The checks are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Failing state
+   * - Ownership
+     - A block is on no list or on more than one. The lists are the free
+       list, the engines, the status registers, the window, the jobs, the side
+       register, the packet being assembled and the egress queue.
+   * - Data
+     - A released fragment is not the expected one, a stored fragment sits in
+       another slot, a read finds a descriptor field that was never written,
+       or a packet at the egress does not start with B, end with E and hold
+       consecutive fragments
+   * - Order
+     - Packets leave out of sequence order, or a later fragment reads as old
+   * - Deadlock
+     - The pipeline stops before traffic has drained. Once it has drained
+       the model starts again, so every state has a successor.
+
+Its covers are an ingest that lands in the slot that the release tests, a
+packet of two fragments leaving, the newest link delivering an old fragment,
+and a bundle reset walking a window that holds fragments.
+
+What the models leave out
+-------------------------
+
+* More than two links and one bundle. The other bundles only share the
+  release's turns and the job queue, which the models cover by letting the
+  turn be taken or not in any edge and by a full job queue.
+* Control frames, which pass ingest on the side path and never touch the
+  window.
+* Fragments of more than one block and the pool writer's word writes. A
+  fragment is one block, and its close is one step.
+* The real lengths of the window, the sequence space and the loss timer. A
+  window of 64 against a 12-bit space behaves as one of 4 against 16 for
+  every rule, because the rules use only the distance from the expected number
+  and its comparison with ``WINDOW`` and half the space.
+* The pipeline model's numbers do not wrap (8 fragments in a space of 8),
+  which keeps its run within five minutes. The message model covers the wrap.
+* A restarted peer whose new numbers read as a number inside the window.
+  Nothing in the fragments tells them from real ones.
+* A restarted peer that sends more than ``HALF`` − ``WINDOW`` fragments before
+  the bundle follows it. In the model's small space more would bring the new
+  numbers round to the old expected number, which a 12-bit space does only
+  after about 2,000 fragments.
+* A bundle reset within one differential delay of the previous learning. The
+  bundle may then learn a fragment older than one already delivered and
+  deliver a packet out of order.
+* Order across a learning point. Each learning starts a new order, so the
+  models check order between two learning points only.
+* Configuration changes, link enables and resets other than the bundle reset.
+  The rule that any old fragment stands for a restart once the link with the
+  newest number has left the bundle is not modelled.
+* How the RTL meets the clock. It measures the distance of a fragment a stage
+  before it classifies it, writes the newest number a cycle late and reads
+  the release slot a cycle early, each with a bypass for a change in between.
+  The model uses the values that these copies stand for, and assertions in
+  the RTL check that the copies equal them.
+
+Decisions
+---------
+
+The models had to settle the following, and the RTL does the same.
+
+* A complete status takes part in ingest only after the written flag of its
+  frame, so that no release reads a chain before its close is written.
+* An ingest of the expected number in the cycle in which the release tests
+  that slot is released in that cycle. A fragment whose number the release
+  passes in that cycle reads as old in the next and is rejected and freed.
+* The ahead flag of a link is cleared when the release passes the slot of the
+  link's last stored number, and a flag set in the same cycle wins.
+* A rejected chain waits in one side register, and ingest holds the next
+  reject while it is full, so the reject and the resynchronization flag are
+  never separated.
+* A fragment beyond the window is held in stage 2, and forces losses until it
+  fits. With an empty window the bundle learns again instead.
+* A bundle reset walks the window one slot per turn of the bundle and one step
+  more, so the job that drops the partial packet never shares a cycle with a
+  freed slot.
+* The peer keeps its fragments in flight within half the sequence space, as
+  every modular comparison requires.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 16 34
+
+   * - #
+     - Case
+     - Model
+     - Outcome
+   * - M1
+     - The peer restarts its numbering and then sends only on links other
+       than the one that delivered the newest number. Every fragment reads as
+       old and is rejected, the window stays empty and no fragment lands
+       beyond it, so the bundle never learns again. With 24-bit numbers this
+       lasts until the new numbers reach the old expected one.
+     - Message, deadlock
+     - Open. The fix returns a bundle with an empty window to learning once
+       it has rejected only old fragments for one loss-timer period. A copy
+       of the message model with that rule passes.
+   * - M2
+     - A release that ran ahead of the written flag reads the tail of a head
+       block that the pool writer has not yet written.
+     - Pipeline, with the written flag taken out of the ingest pick
+     - The design waits for the written flag, and the model passes.
+
+Each case and each cover above must have a directed test in the testbench, as
+the test plan of the specification requires.
+
+Results
+-------
+
+The table gives the runs of ``make model`` on the design as it stands, on
+four threads. A failing run stops at its first error, so its state count
+depends on the order in which the threads meet the states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Model
+     - Result
+     - States
+     - Rules fired
+     - Time
+   * - Message
+     - Fails (M1)
+     - 36,906 to 77,785
+     - 83,106 to 183,122
+     - 1 s
+   * - Pipeline
+     - Passes
+     - 9,163,846
+     - 47,008,712
+     - 165 to 182 s
+   * - Message with the M1 fix
+     - Passes
+     - 16,259,974
+     - 52,445,858
+     - 141 s
