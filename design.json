@@ -52,7 +52,31 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "ruidoso_tb",
+    "files": [
+      "model/reference/iwf_model_pkg.sv",
+      "tb/ruidoso_tb_pkg.sv",
+      "tb/ruidoso_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 700,
+    "plusargs": [
+      "+test=workload",
+      "+test=mix",
+      "+test=skew",
+      "+test=control",
+      "+test=sequence",
+      "+test=errors",
+      "+test=registers",
+      "+test=resets",
+      "+test=domains",
+      "+test=clocks"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/reference/",
   "macros": [
