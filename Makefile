@@ -40,6 +40,9 @@ FORCE:
 include tools/flow.mk
 include tools/equivalence.mk
 
+# Project checks that sign-off does not make
+include scripts/checks.mk
+
 # Function checks
 FUNCTION_CHECKS ?= lock,design,bench
 
@@ -56,8 +59,16 @@ early: $(OUT_DIR)/place_global.def
 
 # Continuous integration
 # Every step runs, so one report shows all failures. Steps after the flow need its placed design.
-CI_STEPS := function place_global check_floorplan equivalence early
+CI_STEPS := function place_global check_floorplan check-floorplan-selftest equivalence early ci_scan_shift ci_reset_xcheck
 CI_RESULTS ?= build/ci/results.txt
+
+# Scan flush and reset check on the netlist of global placement
+.PHONY: ci_scan_shift ci_reset_xcheck
+ci_scan_shift:
+	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(OUT_DIR)/place_global.v
+
+ci_reset_xcheck:
+	$(MAKE) --no-print-directory reset_xcheck XCHECK_NETLIST=$(OUT_DIR)/place_global.v
 
 .PHONY: ci
 ci:
@@ -79,7 +90,7 @@ ci:
 
 # Full sign-off
 # The project's own scripts run after the sign-off command, and every failure is reported.
-PROJECT_CHECKS := check_floorplan
+PROJECT_CHECKS := check_floorplan utilization tx_spread clock_tree hold_buffers shift_ir scan_shift reset_xcheck
 
 .PHONY: signoff
 signoff: $(OUT_DIR)/synth.v $(OUT_DIR)/final.def $(OUT_DIR)/final.gds
@@ -108,4 +119,4 @@ build/doc/%.html: doc/%.rst
 
 .PHONY: clean
 clean:
-	rm -rf $(OUT_DIR) build/ci build/doc $(SIGNOFF_OUT)
+	rm -rf $(OUT_DIR) build/ci build/doc build/scripts $(SIGNOFF_OUT)

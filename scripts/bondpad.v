@@ -1,0 +1,5 @@
+// Bond pad, metal only
+
+module bondpad_70x70 (pad);
+  inout pad;
+endmodule

@@ -1,0 +1,185 @@
+# Project checks
+
+include tools/sim.mk
+
+CHECK_DIR := build/scripts
+LAYOUT ?= openroad -exit
+FINAL_DEF ?= $(OUT_DIR)/final.def
+FINAL_NETLIST ?= $(OUT_DIR)/final.v
+KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_DIR)/sg13g2_io/verilog/sg13g2_io.v \
+  $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+export CHECK_DIR
+
+# Set the targets
+UTILIZATION_TARGET := 53
+UTILIZATION_TOLERANCE := 1.0
+CLOCK_INSERTION_NS := 3.5
+CLOCK_SKEW_NS := 0.6
+HOLD_LIMIT_PCT := 8
+SPREAD_LIMIT_NS := 5
+IR_LIMIT_PCT := 2
+IR_POWER_SCALE := 1.25
+IR_SHIFT_PERIOD_NS := 10
+IR_DATA_ACTIVITY := 0.5
+IR_CORNER := typical
+
+# The hold repair names its buffers hold1, hold2 and so on
+HOLD_PATTERN := hold*
+
+# Name the inputs
+UTILIZATION_LAYOUT ?= $(OUT_DIR)/place_global.def
+SPREAD_LAYOUT ?= $(FINAL_DEF)
+CLOCK_LAYOUT ?= $(FINAL_DEF)
+HOLD_LAYOUT ?= $(FINAL_DEF)
+IR_LAYOUT ?= $(FINAL_DEF)
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+XCHECK_NETLIST ?= $(FINAL_NETLIST)
+
+SCRIPT_CHECKS := utilization tx_spread clock_tree hold_buffers shift_ir scan_shift reset_xcheck
+
+# Run a check, keep its log, and pass only on its line "WORD: pass"
+check_log = mkdir -p $(CHECK_DIR) && { $(3); } 2>&1 | tee $(CHECK_DIR)/$(1).log && grep -q '^$(2): pass' $(CHECK_DIR)/$(1).log
+
+# Pass only if the check fails a damaged copy with its line "WORD: FAIL"
+check_damaged = mkdir -p $(CHECK_DIR) && \
+  if { $(3); } > $(CHECK_DIR)/$(1).log 2>&1; then echo "$(1): the damaged copy passed"; exit 1; fi && \
+  grep '^$(2): FAIL' $(CHECK_DIR)/$(1).log && echo "$(1): the damaged copy failed, as it must"
+
+.PHONY: script-checks scripts-selftest $(SCRIPT_CHECKS) $(addsuffix -selftest,$(SCRIPT_CHECKS))
+
+script-checks:
+	@status=0; \
+	for check in $(SCRIPT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "script-checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+scripts-selftest:
+	@status=0; \
+	for check in $(SCRIPT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check-selftest || { echo "scripts-selftest: $$check-selftest failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Check utilization at placement
+utilization_run = UTILIZATION_LAYOUT=$(1) UTILIZATION_TARGET=$(UTILIZATION_TARGET) \
+  UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) $(LAYOUT) scripts/utilization.tcl
+
+utilization: $(UTILIZATION_LAYOUT)
+	@echo "utilization: $<"
+	$(call check_log,utilization,utilization,$(call utilization_run,$<))
+
+utilization-selftest: $(UTILIZATION_LAYOUT)
+	@echo "utilization-selftest: $< without half of its rows"
+	python3 scripts/damage.py rows $< $(CHECK_DIR)/damaged_rows.def
+	$(call check_damaged,utilization-selftest,utilization,$(call utilization_run,$(CHECK_DIR)/damaged_rows.def))
+
+# Check the E1 transmit pin spread at each corner
+spread_run = SPREAD_LAYOUT=$(1) SPREAD_CORNER=$(2) SPREAD_LIMIT_NS=$(SPREAD_LIMIT_NS) \
+  $(LAYOUT) scripts/tx_pin_spread.tcl
+
+tx_spread: $(SPREAD_LAYOUT)
+	@echo "tx_spread: $<"
+	@status=0; \
+	for corner in slow fast; do \
+	    ( $(call check_log,tx_spread_$$corner,spread,$(call spread_run,$<,$$corner)) ) || status=1; \
+	done; \
+	exit $$status
+
+tx_spread-selftest: $(SPREAD_LAYOUT)
+	@echo "tx_spread-selftest: $< with a weak pad on e1_tx_data[0]"
+	python3 scripts/damage.py weak-pad $< $(CHECK_DIR)/damaged_pad.def
+	$(call check_damaged,tx_spread-selftest,spread,$(call spread_run,$(CHECK_DIR)/damaged_pad.def,slow))
+
+# Check clock insertion delay and skew in each mode at each corner. CLOCK_SPEF_SLOW,
+# CLOCK_SPEF_FAST, SPREAD_SPEF_SLOW and SPREAD_SPEF_FAST can name extracted parasitics.
+clock_run = CLOCK_LAYOUT=$(1) CLOCK_MODE=$(2) CLOCK_CORNER=$(3) CLOCK_INSERTION_NS=$(CLOCK_INSERTION_NS) \
+  CLOCK_SKEW_NS=$(CLOCK_SKEW_NS) $(LAYOUT) scripts/clock_tree.tcl
+
+clock_tree: $(CLOCK_LAYOUT)
+	@echo "clock_tree: $<"
+	@status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        ( $(call check_log,clock_$${mode}_$$corner,clock,$(call clock_run,$<,$$mode,$$corner)) ) || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+clock_tree-selftest: $(CLOCK_LAYOUT)
+	@echo "clock_tree-selftest: $< with delay cells in place of some leaf clock buffers"
+	python3 scripts/damage.py clock $< $(CHECK_DIR)/damaged_clock.def
+	$(call check_damaged,clock_tree-selftest,clock,$(call clock_run,$(CHECK_DIR)/damaged_clock.def,func,slow))
+
+# Check the hold buffers
+hold_run = HOLD_LAYOUT=$(1) HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_LIMIT_PCT=$(HOLD_LIMIT_PCT) \
+  $(LAYOUT) scripts/hold_buffers.tcl
+
+hold_buffers: $(HOLD_LAYOUT)
+	@echo "hold_buffers: $<"
+	$(call check_log,hold_buffers,hold,$(call hold_run,$<))
+
+hold_buffers-selftest: $(HOLD_LAYOUT)
+	@echo "hold_buffers-selftest: $< with extra delay cells"
+	python3 scripts/damage.py hold $< $(CHECK_DIR)/damaged_hold.def
+	$(call check_damaged,hold_buffers-selftest,hold,$(call hold_run,$(CHECK_DIR)/damaged_hold.def))
+
+# Check the static drop of each shift group alone
+ir_run = IR_LAYOUT=$(1) IR_GROUP=$(2) IR_CORNER=$(IR_CORNER) IR_LIMIT_PCT=$(IR_LIMIT_PCT) \
+  IR_POWER_SCALE=$(IR_POWER_SCALE) IR_SHIFT_PERIOD_NS=$(IR_SHIFT_PERIOD_NS) \
+  IR_DATA_ACTIVITY=$(IR_DATA_ACTIVITY) IR_DIR=$(CHECK_DIR)/ir_group$(2) $(LAYOUT) scripts/shift_ir.tcl
+
+shift_ir: $(IR_LAYOUT)
+	@echo "shift_ir: $<"
+	@status=0; \
+	for group in 0 1 2 3; do \
+	    ( $(call check_log,shift_ir_group$$group,ir,$(call ir_run,$<,$$group)) ) || status=1; \
+	done; \
+	exit $$status
+
+shift_ir-selftest: $(IR_LAYOUT)
+	@echo "shift_ir-selftest: $< with a thinned mesh and the west pad row straps cut"
+	python3 scripts/damage.py mesh $< $(CHECK_DIR)/damaged_mesh.def
+	$(call check_damaged,shift_ir-selftest,ir,$(call ir_run,$(CHECK_DIR)/damaged_mesh.def,1))
+
+# Shift through every chain of the netlist with the four staggered clocks
+scan_run = python3 scripts/scan_chains.py $(1) $(CHECK_DIR)/scan/chains.f && \
+  printf '%s\n' scripts/scan_shift_tb.sv $(1) scripts/bondpad.v $(KIT_MODELS) > $(CHECK_DIR)/scan/files.f && \
+  $(call simulate_netlist,$(CHECK_DIR)/scan/files.f,scan_shift_tb) $$(cat $(CHECK_DIR)/scan/chains.f) +bits=256
+
+scan_shift: $(SCAN_NETLIST)
+	@echo "scan_shift: $<"
+	@mkdir -p $(CHECK_DIR)/scan
+	$(call check_log,scan_shift,scan,$(call scan_run,$<))
+
+scan_shift-selftest: $(SCAN_NETLIST)
+	@echo "scan_shift-selftest: $< with one scan flop out of shift"
+	@mkdir -p $(CHECK_DIR)/scan
+	python3 scripts/damage.py scan-enable $< $(CHECK_DIR)/damaged_scan.v
+	$(call check_damaged,scan_shift-selftest,scan,$(call scan_run,$(CHECK_DIR)/damaged_scan.v))
+
+# Check that outputs are known after reset, on the RTL and on a netlist
+xcheck_rtl_run = printf '%s\n' scripts/reset_xcheck_tb.sv $(RTL_FILES) $(KIT_MODELS) > $(CHECK_DIR)/xcheck/rtl.f && \
+  $(call simulate_rtl,$(CHECK_DIR)/xcheck/rtl.f,reset_xcheck_tb)
+xcheck_netlist_run = printf '%s\n' scripts/reset_xcheck_tb.sv $(1) scripts/bondpad.v $(KIT_MODELS) > $(CHECK_DIR)/xcheck/netlist.f && \
+  $(call simulate_netlist,$(CHECK_DIR)/xcheck/netlist.f,reset_xcheck_tb)
+
+reset_xcheck: $(XCHECK_NETLIST)
+	@echo "reset_xcheck: the RTL and $<"
+	@mkdir -p $(CHECK_DIR)/xcheck
+	@status=0; \
+	( $(call check_log,reset_xcheck_rtl,xcheck,$(xcheck_rtl_run)) ) || status=1; \
+	( $(call check_log,reset_xcheck_netlist,xcheck,$(call xcheck_netlist_run,$<)) ) || status=1; \
+	exit $$status
+
+reset_xcheck-selftest: $(XCHECK_NETLIST)
+	@echo "reset_xcheck-selftest: $< without flop resets"
+	@mkdir -p $(CHECK_DIR)/xcheck
+	python3 scripts/damage.py no-reset $< $(CHECK_DIR)/damaged_reset.v
+	$(call check_damaged,reset_xcheck-selftest,xcheck,$(call xcheck_netlist_run,$(CHECK_DIR)/damaged_reset.v))

@@ -1,0 +1,123 @@
+#!/usr/bin/env python3
+"""Damaged copies of a layout or netlist for the project checks' self-tests"""
+
+import re
+import sys
+
+
+def fail(message):
+    sys.exit(f"damage: {message}")
+
+
+def replace_count(pattern, replacement, text, flags=0, least=1):
+    result, count = re.subn(pattern, replacement, text, flags=flags)
+    if count < least:
+        fail(f"found {count} places for {pattern!r}, {least} needed")
+    return result, count
+
+
+# Keep only the lower half of the core rows, so the core shrinks
+def rows(text):
+    row = re.compile(r"^ROW \S+ \S+ -?\d+ (-?\d+) .*;\n", re.M)
+    heights = sorted({int(match.group(1)) for match in row.finditer(text)})
+    if not heights:
+        fail("no rows")
+    middle = heights[len(heights) // 2]
+    kept = row.sub(lambda match: match.group(0) if int(match.group(1)) < middle else "", text)
+    return kept, f"rows at and above y {middle} removed"
+
+
+# Give e1_tx_data[0] the weakest pad and move its scan-out mux to the far corner of the core,
+# so that the pin is late; the wiring is dropped
+def weak_pad(text):
+    text = replace_count(r"(- g_e1_pad\\\[0\\\]\.u_tx_data )sg13g2_IOPadOut16mA", r"\1sg13g2_IOPadOut4mA", text)[0]
+    text = replace_count(r"(- g_scan_out\\\[0\\\]\.u_scan_out_mux\.u_cell \S+ \+ \w+ \( )-?\d+ -?\d+", r"\g<1>400320 400680", text)[0]
+    return drop_wiring(text), "the e1_tx_data[0] pad turned into a 4 mA pad and its scan-out mux moved to the core's far corner"
+
+
+# Drop the signal wiring, so parasitics come from the placement
+def drop_wiring(text):
+    start = text.index("\nNETS ")
+    nets = re.sub(r"\s*\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b[^;]*;", " ;", text[start:])
+    return text[:start] + nets
+
+
+# Thin the top mesh of both rails to a tenth and cut the ring's straps into the west pad row
+def mesh(text):
+    text, count = replace_count(r"(TopMetal[12]) 2200 (\+ SHAPE STRIPE)", r"\1 220 \2", text, least=10)
+    core_west = min(int(x) for x in re.findall(r"^ROW \S+ \S+ (-?\d+) ", text, re.M))
+    stub = re.compile(r"^\s*NEW TopMetal2 \d+ \+ SHAPE STRIPE \( (-?\d+) -?\d+ \) \( -?\d+ -?\d+ \)\n", re.M)
+    text, cut = re.subn(stub, lambda match: "" if int(match.group(1)) < core_west - 30000 else match.group(0), text)
+    return text, f"{count} mesh stripes thinned to 0.22 um, west pad row straps cut"
+
+
+# Add unconnected delay cells under the hold buffers' name
+def hold(text):
+    header = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
+    if header is None:
+        fail("no components")
+    added = 40000
+    cells = "".join(f"    - hold_damage_{index} sg13g2_dlygate4sd3_1 + PLACED ( 400000 400000 ) N ;\n"
+                    for index in range(added))
+    end = text.index("END COMPONENTS")
+    text = text[:end] + cells + text[end:]
+    text = text.replace(header.group(0), f"COMPONENTS {int(header.group(1)) + added} ;", 1)
+    return text, f"{added} delay cells added"
+
+
+# Turn the buffers that drive register clock pins into delay cells, and drop the signal wiring
+def clock(text):
+    nets_start = text.index("\nNETS ")
+    nets = text[nets_start:]
+    leaves = set()
+    for match in re.finditer(r"^    - (\S+)(.*?);\s*$", nets, re.M | re.S):
+        pins = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+        if sum(pin == "CLK" for _, pin in pins) >= 2:
+            leaves.update(inst for inst, pin in pins if pin == "X")
+    if not leaves:
+        fail("no buffer drives register clock pins")
+    leaves = sorted(leaves)[: max(1, len(leaves) // 20)]
+    head = text[:nets_start]
+    count = 0
+    for name in leaves:
+        head, found = re.subn(r"(- " + re.escape(name) + r" )sg13g2_(buf|clkbuf)_\d+", r"\1sg13g2_dlygate4sd3_1", head)
+        count += found
+    if count == 0:
+        fail("no clock buffer turned")
+    return drop_wiring(head + nets), f"{count} leaf clock buffers turned into delay cells, signal wiring dropped"
+
+
+# Take one scan flop in the middle of the netlist out of shift, so it takes its functional input
+def scan_enable(text):
+    flops = [match for match in re.finditer(r"sg13g2_sdf\w+\s+\S+\s*\(.*?\);", text, re.S)]
+    if not flops:
+        fail("no scan flops")
+    flop = flops[len(flops) // 2]
+    cut, count = re.subn(r"\.SCE\([^()]*\)", ".SCE(1'b0)", flop.group(0))
+    if count != 1:
+        fail("the scan flop has no scan enable")
+    return text[:flop.start()] + cut + text[flop.end():], "one scan enable tied low"
+
+
+# Take the reset away from every flop
+def no_reset(text):
+    text, count = replace_count(r"\.RESET_B\([^()]*\)", ".RESET_B(1'b1)", text, least=100)
+    return text, f"{count} flops lose their reset"
+
+
+KINDS = {"rows": rows, "weak-pad": weak_pad, "mesh": mesh, "hold": hold, "clock": clock,
+         "scan-enable": scan_enable, "no-reset": no_reset}
+
+if len(sys.argv) != 4 or sys.argv[1] not in KINDS:
+    sys.exit(f"usage: damage.py {{{','.join(KINDS)}}} SOURCE TARGET")
+kind, source, target = sys.argv[1:]
+try:
+    original = open(source).read()
+except OSError as error:
+    fail(f"cannot read {source}: {error}")
+damaged, what = KINDS[kind](original)
+if damaged == original:
+    fail("nothing changed")
+with open(target, "w") as output:
+    output.write(damaged)
+print(f"damage: {target} written, {what}")
