@@ -70,6 +70,7 @@
       "+test=skew",
       "+test=control",
       "+test=sequence",
+      "+test=model",
       "+test=errors",
       "+test=registers",
       "+test=resets",
