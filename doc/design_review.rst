@@ -10,8 +10,14 @@ the two reviews.
 
 Each row gives the failing case, its severity, the fix or the reason for none,
 and what covers it. Testbench runs are named as you select them,
-``+test=NAME``. The resequencer models are described in *Resequencer models*.
-Results of the runs are kept with the run records, not in this table.
+``+test=NAME``, and the column names them as the testbench now stands. Of its
+eleven runs, ``registers``, ``resets`` and ``domains`` still fail and are
+listed as sign-off misses. ``registers`` counts one length error on each of
+the two links that it enables for traffic after its register walk, and
+``resets`` and ``domains`` each see one 129-byte host packet on a 24-bit
+bundle leave as a single fragment of its first 4 bytes. Where a row names one
+of these runs, the row says whether its own case passes. The resequencer
+models are described in *Resequencer models*.
 
 Plan review
 -----------
@@ -33,9 +39,11 @@ Plan review
      - One pool of 384 blocks shared by all links, with chains linked through
        the descriptor SRAM. The specification states the receive region,
        which is smaller than the plan assumed (N1).
-     - ``+test=skew``: a 16-link bundle with one link 2 ms late at the edge of
-       the receive region, then mixed lengths up to 1,500 bytes, then pool
-       exhaustion counted and recovered
+     - ``+test=skew`` (passes): a 16-link bundle with one link 2 ms late at
+       the 766-byte edge of the receive region, then 1,500-byte packets of
+       mixed length, then pool exhaustion counted and recovered. The worst
+       alignment with 1,500-byte packets is outside the region and is not
+       met (N1).
    * - R2
      - An LCP frame released as (link, control) pops another fragment's
        descriptor from the link's FIFO, and every later packet of the bundle
@@ -43,16 +51,16 @@ Plan review
      - high
      - Every release names the frame's own head block, and control frames
        keep their own chains.
-     - ``+test=control``: LCP between two fragments of one link with 0.5 ms
-       of differential delay
+     - ``+test=control`` (passes): LCP between two fragments of one link
+       with 0.5 ms of differential delay
    * - R3
      - A 2-link bundle's B fragment holds the single release queue for 2 ms,
        and a 14-link bundle behind it overflows.
      - high
      - Reassembly per bundle, and only complete packets enter the egress
        queue, in completion order.
-     - ``+test=workload``: a 2-link and a 14-link bundle at full load in both
-       directions, with no loss and no idle link
+     - ``+test=mix`` (passes): a 2-link and a 14-link bundle at full load in
+       both directions, with no loss and no idle link
    * - R4
      - A 2-link bundle's packet holds the head of one staging ring for 2 ms,
        the other bundle's links go idle and its packets overflow staging.
@@ -63,8 +71,9 @@ Plan review
        with 1,500-byte packets beside a 2-link bundle with packets of up to
        474 bytes, or eight 2-link bundles with packets of up to 410 bytes.
        1,500-byte packets on both bundles are outside it (N2).
-     - ``+test=workload`` at that edge (474 and 1,500 bytes at F = 128), and
-       ``+test=errors`` beyond it (staging full, counter 124)
+     - ``+test=mix`` (passes) at that edge, 474-byte and 1,500-byte packets
+       in fragments of 119 and 108 bytes, and ``+test=errors`` (passes)
+       beyond it, staging full counted in 124
    * - R5
      - A peer's IPCP Configure-Request arrives as MP fragments, has no
        EtherType and is dropped, so IPCP never opens.
@@ -72,8 +81,8 @@ Plan review
      - Reassembled packets of other protocols go to the host in ``0x88B5``
        frames tagged with their bundle, and the host can send NCP frames on a
        bundle.
-     - ``+test=control``: IPCP from the far end as MP fragments, and from the
-       host to the bundle
+     - ``+test=control`` (passes): IPCP from the far end as MP fragments, and
+       from the host to the bundle
    * - R6
      - The loss timer expires in the cycle in which the expected fragment is
        ingested, so it is stranded and later read as a phantom fragment
@@ -82,8 +91,9 @@ Plan review
      - The release test sees the ingest write to its slot, and a fragment
        that arrives after the release has passed its number is rejected and
        freed.
-     - The pipeline model, and ``+test=sequence``: a fragment aimed at the
-       cycle in which the loss timer expires
+     - The pipeline model (passes), and ``+test=sequence`` (passes): a
+       fragment aimed at the cycle in which the loss timer expires, and the
+       model's case of ingest and release on one slot
    * - R7
      - After 2,101 fragments on link 0 only, link 1's last number 100 reads
        as later than the expected 2201 with 12-bit numbers, so 2201 is
@@ -91,16 +101,17 @@ Plan review
      - medium
      - A per-link ahead flag, set when the link delivers a number beyond the
        expected one and cleared when the release passes it.
-     - The message model, and ``+test=sequence``: link 9 idle while link 8
-       crosses the 12-bit wrap, then 0.4 ms late
+     - ``+test=sequence`` (passes): link 9 idle while link 8 crosses the
+       12-bit wrap, then 1 ms late. The message model has a cover for the
+       wrap, but it still fails on M1 of *Resequencer models*.
    * - R8
      - 337 µm per side around a 2.05 mm core need a 2.73 mm die, and a
        2.6 mm die leaves a 1.93 mm core at 60% utilization.
      - medium
      - The die is the core plus 674 µm. Sized from the first synthesis it is
        3.055 mm, with 30 pad slots per side against 23 on the west.
-     - The floorplan check in CI (utilization, pad sides), and the die area
-       goal at RTL freeze
+     - The floorplan check in CI (utilization, pad sides). The die area goal
+       is added at RTL freeze.
    * - R9
      - Two 685 µm columns of 2P macros leave the east column at most 683 µm,
        about 425 µm after halos and the engine band, too narrow for macros.
@@ -117,7 +128,8 @@ Plan review
        setup and uncertainty, and hold into the SRAM inputs is met with delay
        cells.
      - The skew script with the SRAM clock pins included, and sign-off
-       timing at both corners, once the clock tree is built
+       timing at both corners, on the design with its clock trees. No figure
+       of either is recorded yet.
 
 Second review
 -------------
@@ -138,53 +150,61 @@ Second review
      - Handled. The resequencer ingests only a status whose frame the pool
        writer has reported written, and discards the status of a frame that
        the pool writer dropped.
-     - ``+test=clocks``: sixteen fragments closing in the same bit, four
-       rounds. The pipeline model.
+     - ``+test=clocks`` (passes): sixteen fragments closing in the same bit,
+       six rounds. The pipeline model (passes, and fails as it must without
+       the written flag, M2).
    * - 2
      - A bundle loses its last working link while a large packet for it sits
        in staging, and the other bundles are starved of staging.
      - Handled. The fragmenter discards the staged packets of a bundle that
        is disabled or has no enabled member link, block by block, and counts
        them in 127. New packets for it are discarded the same way.
-     - ``+test=errors``: the only link of a backed-up bundle disabled with
-       packets staged, the other bundle going on
+     - ``+test=errors`` (passes): the only link of a backed-up bundle
+       disabled with packets staged, the other bundle going on
    * - 3
      - A link is disabled or reset in mid-frame, and its engine's clock stops
        with a pool request pending or a partial chain allocated, so the pool
        drains.
      - Handled. The engine completes its pending request and sends an abort
        that returns the partial chain before it goes idle. Its clock gate is
-       enabled by the link enable, the busy flag, the busy flag one cycle
-       late and the link reset.
+       enabled by the link enable and the enable one cycle late, the busy
+       flag and the busy flag one cycle late, the link reset and the
+       datapath reset.
      - ``+test=resets``: a link reset and a link disable in mid-frame, with
-       all 384 blocks free afterwards
+       all 384 blocks free afterwards. This part passes, and the run fails
+       only on the cut host packet.
    * - 4
      - After a datapath reset the expected number is 0 while the peer goes on
        from 9,000,000 with 24-bit numbers, so every fragment reads as old for
        about an hour.
-     - Handled. Every bundle is learning after a reset and takes the expected
+     - Fixed. Every bundle is learning after a reset and takes the expected
        number from its first fragment. With an empty window it also learns
-       again when the link with the newest number goes back, or a fragment
-       lies beyond the window.
+       again when the link with the newest number goes back, when a fragment
+       lies beyond the window, or when an old fragment arrives after a whole
+       loss-timer period of old fragments only (N5). Learning clears every
+       one of these causes.
      - ``+test=domains``: a datapath reset near 9,000,000, delivery again
-       within four loss-timer periods. ``+test=resets``: a bundle reset. The
-       message model.
+       within four loss-timer periods. ``+test=resets``: a bundle reset in
+       service. Both parts pass, and both runs fail only on the cut host
+       packet. ``+test=model`` (passes): the peer's restart on the newest
+       link and on the other link.
    * - 5
      - A reset of the RMII domain alone leaves the FIFO pointers of the two
        sides apart, so stale words or a stale frame cross.
      - Handled. A reset of either side clears both pointers of both FIFOs,
        each end stays closed until the other side is out of reset, and the
        classifier drops every entry up to the next start of frame.
-     - ``+test=domains``: ten RMII domain resets, each with a request at a
-       growing delay, refused or answered whole
+     - ``+test=domains``: ten RMII domain resets, each followed by a read 40
+       to 940 ns after the reset write, refused or answered whole. This part
+       passes, and the run fails only on the cut host packet.
    * - 6
      - A window of 32 cannot hold a 16-link bundle with one link 2 ms late
        when a short last fragment overtakes, so a fragment inside the 2 ms
        is declared lost.
      - Handled. ``WINDOW`` is 64 or 128, and 64 was chosen after the first
        synthesis (71,614 cells).
-     - ``+test=skew`` with mixed packet lengths at 2 ms, and the run record
-       *First synthesis and the choice of WINDOW*
+     - ``+test=skew`` (passes) with 1,500-byte packets of mixed length at
+       2 ms, and the run record *First synthesis and the choice of WINDOW*
 
 Own findings
 ------------
@@ -207,14 +227,15 @@ Own findings
      - high
      - None in hardware, since the pool size is fixed. The specification
        states the receive region: at 2 ms and 256-byte fragments every bundle
-       mix is lossless for packets of up to 766 bytes, because each busy link
-       then needs 768 bytes, one sixteenth of the pool. 1,500-byte packets
-       need 192-byte fragments, or at most 1.8 ms. The requirement to absorb
-       2 ms at 256-byte fragments therefore holds only up to that edge, and
-       this stays open.
-     - ``+test=skew``: 766-byte packets with the late link first in every
-       round and no loss, then the pool run out with the drops counted in
-       64 + l
+       mix is lossless for packets of up to 766 bytes. 1,500-byte packets
+       need 192-byte fragments, or at most 1.8 ms. In the worst alignment the
+       requirement to absorb 2 ms at 256-byte fragments with 1,500-byte
+       packets is not met, and this stays open.
+     - ``+test=skew`` (passes): 766-byte packets with the late link first in
+       every round and no loss, then 1,500-byte packets at the E1 rate with
+       no loss only because the far end spreads its fragments by queue depth,
+       then the pool run out with the drops counted in 64 + l. No run holds
+       the worst alignment with 1,500-byte packets, which would lose frames.
    * - N2
      - The R4 case at full load with 1,500-byte packets on both bundles. The
        2-link bundle keeps about 1,351 bytes in staging while the 14-link
@@ -222,7 +243,8 @@ Own findings
      - medium
      - None in hardware. The specification states the transmit region and
        the shaping per VLAN that the host must keep.
-     - ``+test=workload`` at the edge, ``+test=errors`` beyond it
+     - ``+test=mix`` (passes) at the edge, ``+test=errors`` (passes) beyond
+       it
    * - N3
      - The host sends five register reads while the egress sends 1,500-byte
        packets. The fifth finds four replies queued and is dropped without a
@@ -234,11 +256,26 @@ Own findings
    * - N4
      - A 2-link bundle at 2 ms with 256-byte fragments of all-ones data. The
        late fragment takes up to 1.26 ms on its line, so the wait is up to
-       3.26 ms, and the reset value of ``BUNDLE_TIMER`` (342) declares it
+       3.26 ms, and the first reset value of ``BUNDLE_TIMER`` declared it
        lost after 2.99 ms.
      - medium
-     - The specification gives the rule for ``BUNDLE_TIMER`` and asks for 373
-       or more at 2 ms and 256-byte fragments. A reset value of 373 is
-       proposed.
-     - Not covered yet. ``+test=skew`` runs at 2 ms with the reset value but
-       does not aim at the worst zero insertion.
+     - Fixed. The reset value of ``BUNDLE_TIMER`` is 373, which covers
+       3.26 ms, and the specification gives the rule for other delays.
+     - ``+test=registers`` reads the reset value, which passes, although
+       the run fails on two length errors. No run aims at the worst zero
+       insertion.
+   * - N5
+     - The peer restarts its numbering and then sends only on links other
+       than the one that delivered the newest number. Every fragment reads as
+       old and is rejected, the window stays empty and nothing lands beyond
+       it, so the bundle never learns again. With 24-bit numbers that lasts
+       until the new numbers reach the old expected one, up to about
+       70 minutes.
+     - medium
+     - Fixed. A bundle with an empty window also learns again when an old
+       fragment arrives after a whole loss-timer period of old fragments
+       only. A single late fragment followed by silence never does this.
+     - ``+test=model`` (passes): a restart on the link that did not deliver
+       the newest number, while the newest link stays idle, is rejected for
+       about one loss-timer period and then delivered. The message model lacks this rule and still deadlocks
+       (M1 of *Resequencer models*).

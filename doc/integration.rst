@@ -149,7 +149,9 @@ Clocks
 
 The pin timing of each mode is set in the constraints below. Outputs drive
 10 pF. RMII inputs arrive 2 to 10 ns after ``rmii_ref_clk``, and RMII outputs
-are valid 8 ns before the next edge and held 2 ns after it.
+are valid 8 ns before the next edge and held 2 ns after it. The chip needs
+``rmii_crs_dv`` low at two ``rmii_ref_clk`` edges (40 ns) between received
+frames, which any PHY that keeps the Ethernet interframe gap meets.
 
 Reset and test pins
 -------------------
@@ -172,25 +174,31 @@ clocks are stopped. Eight chains in four clock groups shift at 25 MHz:
      - Clock pin
      - Rising edge in the 40 ns cycle
      - Chains
+     - Flops per chain
    * - 0
      - ``e1_rx_clk[0]``
      - 0 ns
      - 0, 1, 2
+     - 2,258, 2,258, 2,256
    * - 1
      - ``e1_rx_clk[1]``
      - 10 ns
      - 3, 4
+     - 2,898, 2,898
    * - 2
      - ``e1_rx_clk[2]``
      - 20 ns
      - 5, 6
+     - 2,459, 2,458
    * - 3
      - ``rmii_ref_clk``
      - 30 ns
      - 7
+     - 290
 
-Chain k shifts in on ``e1_rx_data[k]`` and out on ``e1_tx_data[k]``, with
-``scan_en`` high. Capture holds ``scan_en`` low and pulses each group clock
+The chain lengths are those of the latest netlist and can change until RTL
+freeze. Chain k shifts in on ``e1_rx_data[k]`` and out on ``e1_tx_data[k]``,
+with ``scan_en`` high. Capture holds ``scan_en`` low and pulses each group clock
 once in the same order. The constraints give the tester 10 ns for every scan
 input and output against its group's clock. The staggered edges spread the
 supply current of the shift, and the static IR drop is checked for each group
@@ -273,21 +281,31 @@ are listed in the tools folder.
 Not signed off
 --------------
 
-Nothing is signed off yet. The complete RTL has been synthesized once, and the
-layout flow is written through placement. The following are known already:
+Nothing is signed off yet. The layout flow is written through placement. The
+following are known already:
 
-* The die and the pad positions above are sized from the first synthesis. The
-  die is sized again from the placed area at RTL freeze.
+* The die and the pad positions above are sized from the first synthesis
+  (71,614 cells). The RTL now synthesizes to 76,036 cells, and the die is
+  sized again from the placed area at RTL freeze.
+* The testbench misses the sign-off's 40 s budget: its eleven runs take 621 s
+  for 35.8 ms of chip time. Three runs fail: ``registers`` on one length error
+  counted on each of two links that it enables for traffic, and ``resets``
+  and ``domains`` on a 129-byte host packet that leaves as one fragment of
+  its first 4 bytes. The causes are not yet settled.
 * The clock tree, routing, the hand-off views and the target that writes them
   are not yet in the Makefile, so ``make signoff`` cannot run.
 * The static IR drop needs the feed points of the five core pad pairs in the
   sign-off configuration, which are added once the pad ring is placed.
 * The receive pool absorbs 2 ms of differential delay at 256-byte fragments
-  only for packets of up to 766 bytes. The region in which each direction is
-  lossless is given in *Ruidoso-IWF interface*, section Lossless region, and
-  your host software must keep the shaping per VLAN that it states.
-* For 2 ms at 256-byte fragments your host software must set
-  ``BUNDLE_TIMER`` to 373 or more, since the reset value of 342 covers
-  2 ms only for fragments of up to 198 bytes.
+  for packets of up to 766 bytes. With 1,500-byte packets it loses frames
+  when the far end starts the late link's fragment first in every round,
+  so that requirement is not met in the worst alignment. The region in which
+  each direction is lossless is given in *Ruidoso-IWF interface*, section
+  Lossless region, and your host software must keep the shaping per VLAN
+  that it states.
+* The reset value of ``BUNDLE_TIMER``, 373, covers 2 ms at 256-byte
+  fragments. For a larger delay or longer fragments your host software must
+  write the value that the loss timer rule of *Ruidoso-IWF interface*,
+  section Lossless region, gives.
 * Keep at most four register requests without a reply, and send the write
   that resets the RMII domain with no other request outstanding.

@@ -131,6 +131,13 @@ every frame ends with the Ethernet FCS. The chip accepts a frame only if its
 FCS is good, no receive error was signalled in it, and its destination is
 exactly ``CHIP_MAC``. Broadcast and multicast frames are not accepted.
 
+Frames that arrive on RMII must be separated by at least two
+``rmii_ref_clk`` edges at which ``rmii_crs_dv`` is low (40 ns). The MAC ends a
+frame only on two low samples in a row, because ``rmii_crs_dv`` toggles at the
+end of a frame while the PHY still holds data. Two frames with a shorter gap
+are taken as one, which fails its FCS. The interframe gap of IEEE 802.3
+(960 ns) always meets this.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
@@ -160,7 +167,9 @@ bundle number takes the frames. The PPP protocol field is removed from IP
 packets on the way to Ethernet and added on the way to the line.
 
 On the way to the line an IP packet is taken up to the length in its IPv4 or
-IPv6 header, so Ethernet padding is not sent. An IP packet of more than 1,536
+IPv6 header, so Ethernet padding is not sent. The chip can stop only after the
+length field, so an IPv4 packet whose total length is below 4 is sent as its
+first 4 bytes. An IP packet of more than 1,536
 bytes, a frame relayed to a link (opcode ``0x10``) with more than 252 bytes
 of protocol and information, or one relayed to a bundle (opcode ``0x11``)
 with more than 1,538, is dropped and counted with the staging drops.
@@ -312,7 +321,7 @@ ignored. Write-only registers read 0.
      - RW
      - [11:0] loss timeout T in units of 1024 core cycles (8.77 µs). The
        expected fragment is declared lost between T − 1 and T units after
-       the bundle began to wait for it (342, 2.99 to 3.0 ms).
+       the bundle began to wait for it (373, 3.26 to 3.27 ms).
    * - ``0x1000`` + 4i
      - ``COUNTER`` i
      - RO
@@ -326,7 +335,8 @@ Counters
 --------
 
 The counters are cleared by the chip reset and by the datapath reset. Each
-event adds one to its counter, and a counter wraps from 2\ :sup:`32` − 1 to 0.
+event adds one to its counter, within the limits given after the table, and a
+counter wraps from 2\ :sup:`32` − 1 to 0.
 One frame can count in more than one receive counter: a frame that found no
 free pool block counts in 64 + l and also in the counter of how it ended.
 
@@ -386,10 +396,20 @@ free pool block counts in 64 + l and also in the counter of how it ended.
      - Packet discarded from staging because its bundle was disabled or had
        no enabled member link, or because the link of a relay was disabled
 
-A count is added by a read and a write of the descriptor SRAM, one counter at
-a time, so a read can miss the events of the last few microseconds. With every
-counter changing at once a count lags its event by up to about 2,000 core
-cycles (17 µs), so read the counters when traffic has stopped.
+Each counter collects the events that are not yet added in a saturating
+count of 4 bits for counters 80 to 111 and 2 bits for the others. The chip
+adds the whole count to the counter with one read and one write of the
+descriptor SRAM, one counter at a time, which takes about 6 to 14 core cycles.
+An event in the cycle in which its count is taken is kept for the next
+update. Between two updates of one counter, a burst of up to 15 events
+(counters 80 to 111) or 3 events (the others) is counted without loss, and
+further events in that time are lost. While one counter alone changes it is
+updated about every 14 cycles or faster, so only the resequencer's counters,
+which can see an event in every cycle, come near their limit. With every
+counter changing at once a counter waits up to about 2,000 core cycles
+(17 µs) for its update, so a read can miss recent events and a longer burst
+of losses or rejects can be undercounted. Read the counters when traffic has
+stopped.
 
 Transmit sequence numbers
 -------------------------
@@ -495,7 +515,9 @@ effect as follows.
      - Takes effect
    * - ``LINK_CONFIG.enable``
      - At once. A frame in progress is dropped on receive and ended on
-       transmit, as in a link reset.
+       transmit, as in a link reset. After the enable rises, the receive
+       side ignores the line for two core cycles and then hunts for a flag,
+       so a frame is received only from the first flag after that.
    * - ``LINK_CONFIG.fcs32``, ``MAX_FRAME``, ``BUNDLE_CONFIG.long_seq`` on
        receive
      - From the next frame of each link, since an engine takes its settings
@@ -536,7 +558,9 @@ while that logic is in reset. Nothing that a reset discards is counted.
      - The settings are kept and the counters are cleared. Every frame and
        packet inside the chip is lost, and the RMII domain is reset with the
        datapath. A transmit frame in progress is cut and its pin goes to 1,
-       which the far end takes as an abort, while ``e1_tx_clk`` runs on.
+       while ``e1_tx_clk`` runs on. After the reset every enabled link sends
+       eight ones before its first flag, so the far end sees the cut frame
+       end with an abort.
        Every bundle learns its expected number again, and transmit numbering
        restarts at 0. Replies already queued, and the reply to the write that
        started the reset, are sent after it. ``CONTROL.datapath_reset`` reads
@@ -595,7 +619,9 @@ derives the region in its section Sizes and margins.
      - (n − 1)·(256·Δ + F) + P + 2 ≤ 12,288 bytes, each fragment counted in
        whole 32-byte blocks
      - Sixteen links at 2 ms with 256-byte fragments, any bundle mix,
-       766-byte packets
+       766-byte packets. 1,500-byte packets at 2 ms and 256-byte fragments
+       need 407 blocks when the far end starts the late link's fragment
+       first in every round, and lie outside.
    * - Receive window
      - (n − 1)·(256·Δ / F̄ + 1) < ``WINDOW`` for each bundle
      - One 16-link bundle at 2 ms, average fragment 160 bytes at ``WINDOW``
@@ -603,7 +629,7 @@ derives the region in its section Sizes and margins.
    * - Loss timer
      - (``BUNDLE_TIMER`` − 1) × 8.77 µs ≥ Δ + (F + 13) × 8 × 1.2 / 2,048 ms
        for each bundle
-     - 373 for 2 ms at 256-byte fragments, above the reset value of 342
+     - 373, the reset value, for 2 ms at 256-byte fragments
    * - Transmit staging
      - s(P_max) + Σ max(0, β − n·Q) ≤ 2,048 bytes, each VLAN shaped to its
        bundle's line rate with burst β

@@ -16,7 +16,9 @@ at which two links can race for one slot and numbers can wrap.
 The models describe the resequencer as the *Ruidoso-IWF specification*
 states it in its sections Resequencer and reassembly and Special cases. Where
 the RTL and a model differ, the specification decides, and the difference is
-a fault of one of them.
+a fault of one of them. The message model still lacks the third rule by which
+a bundle learns again, a whole loss-timer period of old fragments only, which
+the specification and the RTL now have (M1).
 
 Running the models
 ------------------
@@ -246,8 +248,8 @@ What the models leave out
 * Order across a learning point. Each learning starts a new order, so the
   models check order between two learning points only.
 * Configuration changes, link enables and resets other than the bundle reset.
-  The rule that any old fragment stands for a restart once the link with the
-  newest number has left the bundle is not modelled.
+* The return to learning after a whole loss-timer period of old fragments
+  only, which the message model needs to pass M1.
 * How the RTL meets the clock. It measures the distance of a fragment a stage
   before it classifies it, writes the newest number a cycle late and reads
   the release slot a cycle early, each with a bypass for a change in between.
@@ -295,23 +297,34 @@ Findings
        beyond it, so the bundle never learns again. With 24-bit numbers this
        lasts until the new numbers reach the old expected one.
      - Message, deadlock
-     - Open. The fix returns a bundle with an empty window to learning once
-       it has rejected only old fragments for one loss-timer period. A copy
-       of the message model with that rule passes.
+     - Fixed in the RTL. A bundle with an empty window learns again when an
+       old fragment arrives after a whole loss-timer period of old fragments
+       only, and learning clears every cause. The testbench's ``model`` run
+       plays this case and passes. The restarted fragments are rejected for
+       about one loss-timer period and then delivered, with one lost count.
+       The message model itself has not been updated and still deadlocks, so
+       it stays a listed miss. A copy of the model with a related rule,
+       which learns one period after the first old fragment without waiting
+       for another, passes.
    * - M2
      - A release that ran ahead of the written flag reads the tail of a head
        block that the pool writer has not yet written.
      - Pipeline, with the written flag taken out of the ingest pick
      - The design waits for the written flag, and the model passes.
 
-Each case and each cover above must have a directed test in the testbench, as
-the test plan of the specification requires.
+Each case and each cover above has a directed test in the testbench. The
+restart on the newest link and on the other link while the newest stays idle,
+and a loss with both links ahead, are in the ``model`` run. Ingest and release
+on one slot, an idle link across a wrap and fragments beyond the window are
+in the ``sequence`` run, a close before its written flag in the first part of
+``clocks``, and a bundle reset in service in ``resets``.
 
 Results
 -------
 
-The table gives the runs of ``make model`` on the design as it stands, on
-four threads. A failing run stops at its first error, so its state count
+The first two rows are runs of ``make model`` on the models as they stand,
+on four threads, and the third is a copy of the message model with the tried
+rule, run the same way. A failing run stops at its first error, so its state count
 depends on the order in which the threads meet the states.
 
 .. list-table::
@@ -324,7 +337,7 @@ depends on the order in which the threads meet the states.
      - Rules fired
      - Time
    * - Message
-     - Fails (M1)
+     - Fails (M1), a listed miss
      - 36,906 to 77,785
      - 83,106 to 183,122
      - 1 s
@@ -333,7 +346,7 @@ depends on the order in which the threads meet the states.
      - 9,163,846
      - 47,008,712
      - 165 to 182 s
-   * - Message with the M1 fix
+   * - Message with the tried M1 rule, a copy
      - Passes
      - 16,259,974
      - 52,445,858

@@ -9,9 +9,9 @@ bundle's VLAN. Tagged frames from Ethernet are cut into fragments and spread
 over the member links of their bundle. A host on the Ethernet side sets the
 chip up and runs PPP negotiation through frames of EtherType ``0x88B5``. The
 chip is one flat level in IHP SG13G2 with ten SRAMs, and it runs from a
-116.736 MHz core clock, 57 times the E1 bit rate. The first synthesis of the
-complete RTL, with a resequencer window of 64, gives 71,614 cells, of which
-16,794 are registers.
+116.736 MHz core clock, 57 times the E1 bit rate. With a resequencer window of
+64 the RTL of commit ``2f0d120`` synthesizes to 76,036 cells, of which 17,562
+are registers.
 
 What you can see at the pins, the registers and the counters is specified in
 *Ruidoso-IWF interface*, and a testbench is written from that document. This
@@ -85,8 +85,9 @@ The configuration unit (``config_regs``) executes the register requests that
 the classifier hands it and queues a reply for each, up to four. It drops a
 request that finds four replies waiting, and it holds the settings and the
 soft reset requests. The counters unit (``counters``) keeps 128 counters in
-the spare words of the descriptor SRAM and adds one for each event with a read
-and a write.
+the spare words of the descriptor SRAM. Each counter collects its events in a
+small saturating count, and the unit adds that count to the counter's word
+with one read and one write.
 
 Resequencer and reassembly
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -141,11 +142,25 @@ at every release or loss. The unit counter runs freely, so with
 and T units after the wait began.
 
 After every reset a bundle is learning, and its first fragment sets the
-expected number. A bundle returns to learning, with one fragment counted lost,
-once its window is empty and either of two things happens: the link that
-delivered the newest number delivers one before the expected number, which
-only a peer that restarted its numbering does, or a fragment beyond the
-window is held, which follows an outage of more than ``WINDOW`` fragments.
+expected number. A bundle returns to learning, with one fragment counted lost
+(80 + b), once its window is empty and one of three things has happened:
+
+* The link that delivered the newest number delivered one before the expected
+  number. Only a peer that restarted its numbering does this.
+* A fragment beyond the window is held. This follows an outage of more than
+  ``WINDOW`` fragments.
+* A run of old fragments has lasted a whole loss-timer period, and another
+  old fragment arrives after it. This follows a peer that restarted its
+  numbering and sends only on links other than the newest one.
+
+The run of old fragments starts with the first fragment rejected as old, and
+a fragment that is stored, learned or held beyond the window ends it. While
+the bundle does not wait for a missing fragment, the loss timer times the run
+and stops at T. The rule needs an old fragment after the whole period, so a
+single late fragment followed by silence never sends the bundle back to
+learning. Entering learning clears every cause (the pending resynchronization,
+the run and the timer), so one return to learning costs one lost count and
+does not repeat by itself.
 
 Reassembly keeps one packet state per bundle. A fragment with the B bit starts
 a packet, and the fragments after it are linked to its chain until one with
@@ -167,34 +182,42 @@ Units
      - Count
      - Scan group
      - Contents
-   * - ``e1_rx_engine``
-     - 16
-     - 0
-     - Synchronizer, HDLC receive, FCS check, MP header parse, word packing
-   * - ``pool_writer``
+   * - ``reseq``
      - 1
      - 0
-     - Engine arbitration, block chains, pool port A
+     - Status registers, windows, release, loss timers
+   * - ``e1_rx_engine``
+     - 16
+     - 1
+     - Synchronizer, HDLC receive, FCS check, MP header parse, word packing
+   * - ``pool_writer``, ``pool_mem``
+     - 1
+     - 1
+     - Engine arbitration, block chains, the six pool banks
    * - ``free_list``, ``desc_arbiter``
      - 1
      - 1
      - Pool free list, descriptor SRAM and its five clients
-   * - ``reseq``, ``reassembly``, ``egress_queue``
+   * - ``reassembly``, ``egress_queue``
      - 1
      - 1
-     - Status registers, windows, release, loss timers, packet chains
+     - Packet chains, complete packets in completion order
    * - ``egress``
      - 1
      - 1
-     - Ethernet framing, pool port B, FCS
-   * - ``config_regs``, ``counters``
+     - Ethernet framing, pool reads, FCS, core end of the transmit FIFO
+   * - ``counters``
      - 1
      - 1
-     - Registers, replies, soft resets, 128 counters in the descriptor SRAM
+     - 128 counters in the descriptor SRAM
+   * - ``config_regs``
+     - 1
+     - 2
+     - Registers, replies, soft resets
    * - ``eth_classifier``, ``staging``
      - 1
      - 2
-     - Ethernet receive checks, staging lists
+     - Core end of the receive FIFO, Ethernet receive checks, staging lists
    * - ``fragmenter``, ``link_queues``
      - 1
      - 2
@@ -211,8 +234,13 @@ Units
 SRAMs, clock gates, synchronizers and clock selects sit behind the wrappers
 ``sram_2p_512x32``, ``sram_1p_512x32``, ``clock_gate``, ``sync_2ff``,
 ``reset_sync`` and ``clock_mux``. Every engine runs on its own clock gate,
-which stays open while the link is enabled, while the engine is busy and
-while a link reset is pending.
+which stays open while the link is enabled, while the engine is busy and one
+cycle after, while a link reset is pending and while the datapath reset is
+asserted. A receive engine's gate also stays open one cycle after the enable
+falls, so that the engine sees the disable, and a transmit engine's gate stays
+open until its pin rests at 1. The datapath reset needs no clock, but the open
+gates let a simulation that starts with the reset already asserted apply it
+to every engine.
 
 Memories
 ~~~~~~~~
@@ -265,22 +293,32 @@ Cell count
 ~~~~~~~~~~
 
 The first synthesis of the complete RTL (commit ``c3104aa``, ``WINDOW`` 64,
-slow corner, every register kept) gives the figures below. Its run record,
-*First synthesis and the choice of WINDOW*, has the details.
+slow corner, every register kept) decided the window size. Its run record,
+*First synthesis and the choice of WINDOW*, has the details. The RTL has since
+grown with the fixes that the testbench, the models and the reviews called
+for, and the second column gives a synthesis of the RTL at commit
+``2f0d120``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - First synthesis, ``c3104aa``
+     - ``2f0d120``
    * - Cells, with 79 pads and 10 SRAMs
      - 71,614
+     - 76,036
    * - Registers
      - 16,794
+     - 17,562
    * - Standard cell area
      - 1,326,542 µm²
+     - 1,393,746 µm²
    * - SRAM area
      - 1,435,571 µm²
+     - 1,435,571 µm²
+
+The registers of the first synthesis by unit:
 
 .. list-table::
    :header-rows: 1
@@ -306,12 +344,13 @@ slow corner, every register kept) gives the figures below. Its run record,
 
 The resequencer is the largest unit. Its windows alone are
 8 × 64 slots of a valid bit and a 9-bit head block, 5,120 flops, and its
-status registers, ahead flags and bundle state add the rest. The design is
-about 2.2 times the estimate of 32,000 cells that the plan started from. A
-window of 32 would bring it nearer that estimate, but it cannot absorb 2 ms,
-as the Resequencer window section below shows, and 128 would double the window
-flops. ``WINDOW`` therefore stays 64. The die is sized from this netlist, as
-the Floorplan section describes.
+status registers, ahead flags and bundle state add the rest. The first
+synthesis was about 2.2 times the estimate of 32,000 cells that the plan
+started from, and the RTL of ``2f0d120`` is 2.4 times it. A window of 32 would
+bring it nearer that estimate, but it cannot absorb 2 ms, as the Resequencer
+window section below shows, and 128 would double the window flops.
+``WINDOW`` therefore stays 64. The trial die is sized from the first
+synthesis, as the Floorplan section describes.
 
 Pool
 ~~~~
@@ -414,11 +453,8 @@ holds 15 × (512 + 256) + 1,502 = 13,022 bytes, 407 blocks, which is 23 blocks
 more than the pool. A count of 2 ms on every link plus one packet
 (16 × 512 + 1,500, about 9.7 KB) leaves out the one fragment time in which the
 other links keep sending while the expected fragment is still on its line.
-The bound is reached when the latest member's fragment starts first in a round
-of equal fragments. The shorter last fragment of each packet moves the links
-out of step and makes that alignment rarer, but not impossible, so the region
-does not count on it. Eight 2-link bundles with 2 ms each and 1,500-byte
-packets need 8 × (768 + 1,502) = 18,160 bytes.
+Eight 2-link bundles with 2 ms each and 1,500-byte packets need
+8 × (768 + 1,502) = 18,160 bytes.
 
 With 256-byte fragments and Δ = 2 ms every busy link needs
 256 × 2 + 256 = 768 bytes, exactly one sixteenth of the pool. So with all
@@ -484,6 +520,24 @@ fragments or fewer bundles:
 Control frames also take pool blocks, so a run at the edge keeps LCP traffic
 off the bundles it measures.
 
+The far end, not the chip, decides how the fragments of the links line up.
+The bound H is reached in the worst alignment, in which the latest member
+starts the expected fragment just before every other link starts one of its
+own, round after round. For one 16-link bundle at 2 ms with 256-byte fragments
+and 1,500-byte packets that alignment needs 407 blocks. The pool runs out 23
+blocks short, frames that find no block are dropped (64 + l), and the packets
+they belong to are lost (104 + b). The testbench's ``skew`` run holds this
+alignment at the 766-byte edge (384 blocks) with no loss. Its second phase
+sends 1,500-byte packets at the E1 rate and also passes with no loss, but only
+because its far end spreads the fragments over the links by queue depth. The
+222-byte last fragment of each packet then moves the links out of step, and
+the latest member no longer starts first in every round. The requirement that a
+bundle absorb 2 ms at 256-byte fragments is therefore met for packets of up
+to 766 bytes in every alignment, and for 1,500-byte packets only in
+alignments like the run's. With the fixed memories it is not met for
+1,500-byte packets in the worst alignment. Those need 192-byte fragments or at
+most 1.8 ms of delay, as the table shows.
+
 Resequencer window
 ~~~~~~~~~~~~~~~~~~
 
@@ -536,12 +590,14 @@ between T − 1 and T units, so ``BUNDLE_TIMER`` must satisfy
      - 2.26
      - 259
 
-The reset value of ``BUNDLE_TIMER`` is 342 units, which expires after 2.99 ms
-at the earliest. At 2 ms that covers fragments of up to 198 bytes of data with
-the worst zero insertion, and 240 bytes with none, so for 2 ms at 256-byte
-fragments you must write 373 or more. A
-longer timer only delays the loss of a fragment that is really missing, since
-a loss is declared at once when every member link is ahead.
+The reset value of ``BUNDLE_TIMER`` is 373 units, the first row of the
+table, which expires after 3.26 ms at the earliest and covers 2 ms at
+256-byte fragments with the worst zero insertion. For a larger Δ you must
+write a larger value. A longer timer only delays the loss of a fragment that
+is really missing, since a loss is declared at once when every member link is
+ahead. It also sets how long a bundle rejects the fragments of a peer that
+restarted its numbering on links other than the newest one, as the
+Resequencer and reassembly section states.
 
 Transmit region
 ~~~~~~~~~~~~~~~
@@ -662,22 +718,38 @@ Link disabled or reset in mid-frame
    A receive engine that loses its enable, or gets a link reset, in the middle
    of a frame first completes the word request it has outstanding, then sends
    an abort that returns the frame's partial chain, and only then goes idle.
-   Its clock gate is enabled by the link's enable, its busy flag, the busy
-   flag one cycle late and the link reset, so it stays open until the abort
-   is granted and one cycle after. A transmit engine that gets a link reset
+   Its clock gate is enabled by the link's enable, the enable one cycle late,
+   its busy flag, the busy flag one cycle late, the link reset and the
+   datapath reset, so it stays open until the abort is granted and one cycle
+   after. The late enable matters for an idle engine, whose gate would
+   otherwise close in the cycle in which the enable falls, before the engine
+   has seen it. When its enable rises again, the engine ignores the line for
+   two cycles and then hunts for a flag, because the closed gate has frozen
+   its synchronizer and bit state. A frame is therefore received only from
+   the first flag after the enable. A transmit engine that gets a link reset
    ends the frame in progress with an abort and goes on with flags. One that
    loses its enable holds its pin at 1, which the far end also takes as an
    abort. Either way the link's queue is emptied.
+
+Transmit frame cut by a reset
+   A transmit engine leaves every reset in its abort phase and sends eight
+   ones before its first flag. A frame that a datapath reset cuts in its
+   middle therefore ends as an abort at the far end, not as a runt or a frame
+   with a bad FCS.
 
 Expected number after a reset
    After any reset a bundle is learning, and the first fragment that it
    ingests sets the expected number. A peer that was not reset therefore
    goes on from its own numbers without a pause. A bundle also returns to
-   learning once its window is empty, when the link that delivered the newest
-   number delivers one before the expected number, or when a fragment beyond
-   the window arrives, as the Resequencer and reassembly section states. A peer that
-   restarted its numbering, or an outage of more than ``WINDOW`` fragments,
-   costs one lost fragment and no wait.
+   learning once its window is empty, by the three rules of the Resequencer
+   and reassembly section. An outage of more than ``WINDOW`` fragments costs
+   one lost count, and a peer that restarts its numbering on the link with
+   the newest number costs one rejected fragment and one lost count, with no
+   wait in either case. A peer that
+   restarts on other links only is rejected for one loss-timer period
+   (T − 1 to T units) and one fragment more, and then followed with one lost
+   count. Entering learning clears every cause, so a bundle never returns to
+   learning twice for one restart.
 
 RMII domain reset
    A reset of either side clears both pointers of both FIFOs on both sides.
@@ -772,25 +844,36 @@ off before the receive synchronizers, and the reset synchronizers pass
    * - Group
      - Clock edge
      - Chains
+     - Flops per chain
      - Units
    * - 0
      - 0 ns
      - 0, 1, 2
-     - Receive engines, pool writer
+     - 2,258, 2,258, 2,256
+     - Resequencer
    * - 1
      - 10 ns
      - 3, 4
-     - Free list, descriptors, resequencer, reassembly, egress, registers,
-       counters
+     - 2,898, 2,898
+     - Receive engines, pool writer and pool banks, free list, descriptor
+       arbiter, reassembly, egress queue, egress, counters, core end of the
+       transmit FIFO
    * - 2
      - 20 ns
      - 5, 6
-     - Classifier, staging, fragmenter, link queues, transmit engines,
-       bit timing
+     - 2,459, 2,458
+     - Configuration registers, classifier, staging, fragmenter, link
+       queues, transmit engines, bit timing, core end of the receive FIFO
    * - 3
      - 30 ns
      - 7
+     - 290
      - RMII domain
+
+The resequencer, with 6,772 scan flops, has group 0 and its three chains to
+itself, which keeps every core chain between 2,256 and 2,898 flops. The
+lengths are those of the latest netlist. The longest chain takes 116 µs to
+load at 25 MHz.
 
 Chain k takes scan-in on ``e1_rx_data[k]`` and drives scan-out on
 ``e1_tx_data[k]`` through a ``test_mode`` select. No chain crosses a group, so
@@ -828,7 +911,9 @@ given in *Ruidoso-IWF interface*, section Resets.
      - ``CONTROL.datapath_reset``
      - ``dp_rst_n`` and ``rmii_rst_n``. The settings are kept, the counters
        are cleared, every buffered frame and packet is lost, and every bundle
-       learns again. The transmit bit timing and ``e1_tx_clk`` run on.
+       learns again. The transmit bit timing and ``e1_tx_clk`` run on, and
+       every enabled transmit engine sends eight ones before its first flag,
+       so a frame that the reset cuts ends as an abort.
    * - RMII domain
      - ``CONTROL.rmii_reset``
      - ``rmii_rst_n`` alone. Both FIFOs are emptied, their core ends close,
@@ -871,8 +956,9 @@ No port accepts a transfer while the logic behind it is in reset:
      - Low during a pad reset only
    * - ``rmii_crs_dv``, ``rmii_rxd``, ``rmii_rx_er``
      - MAC receive side
-     - Ignored. After the reset a frame is taken only from a carrier that
-       starts later, so a frame already under way is ignored whole.
+     - Ignored. Both carrier samples reset high, so after the reset a frame
+       is taken only from a carrier that starts after two low samples, and a
+       frame already under way is ignored whole.
    * - ``rmii_tx_en``, ``rmii_txd``
      - MAC transmit side
      - ``rmii_tx_en`` held at 0
@@ -945,8 +1031,10 @@ die is derived again in the same way from the placed area at RTL freeze.
 The estimate that the plan began with, 0.8 mm² of cells for about 32,000
 cells, gave a die of 2.73 mm. The first synthesis has about 1.7 times that
 cell area, so the die grows to 3.055 mm. Clock tree buffers, hold buffers and
-repair are not in this netlist, so they raise the trial floorplan's
-utilization above 53% until the die is derived again at RTL freeze.
+repair are not in this netlist, and the RTL has grown since to 76,036 cells,
+so the trial floorplan's utilization lies above 53% until the die is derived
+again at RTL freeze. The run record *Placement of the trial netlist* takes the
+first netlist through placement on this die.
 
 Between the corner cells each side has 3,055 − 2 × (140 + 180) = 2,415 µm of
 pad row, room for 30 pad cells of 80 µm. The west side, the fullest, needs 23.
@@ -1174,9 +1262,12 @@ selected with ``+test=NAME`` and ends in ``BENCH PASS`` or ``BENCH FAIL``.
    * - Run
      - Covers
    * - ``workload``
-     - Full load on all sixteen links in both directions, a 2-link and a
-       14-link bundle at the transmit edge of the region. Prints
+     - Full load on one 16-link bundle in both directions. Prints
        ``FIGURE cycles_per_bit`` and gives the activity for power.
+   * - ``mix``
+     - A 2-link bundle with 474-byte and a 14-link bundle with 1,500-byte
+       packets at full load in both directions, the transmit edge of the
+       region, with no loss and no idle link
    * - ``skew``
      - A 16-link bundle with one link 2 ms late at the receive edge
        (766-byte packets, the late link first in each round), then mixed
@@ -1186,21 +1277,44 @@ selected with ``+test=NAME`` and ends in ``BENCH PASS`` or ``BENCH FAIL``.
        in both directions, LCP relayed to links
    * - ``sequence``
      - Idle link across a 12-bit wrap, a fragment aimed at the loss timer's
-       expiry, loss by every link ahead, and the resequencer models' cases
+       expiry, loss by every link ahead, fragments beyond the window, and
+       the models' cases of ingest and release on one slot
+   * - ``model``
+     - The models' restart cases (on the newest link, and on the other link
+       while the newest stays idle) and a loss with both links ahead
    * - ``errors``
-     - Every receive error on both sides, and a backed-up bundle whose only
-       link is disabled
+     - Every receive error on both sides, staging full, and a backed-up
+       bundle whose only link is disabled
    * - ``registers``
      - Every register, reset values, unused addresses and all counters
    * - ``resets``
-     - Link reset and disable in mid-frame, bundle reset in mid-traffic, pad
+     - Link reset and disable in mid-frame, bundle reset in service, pad
        reset with transfers in the first cycle after it
    * - ``domains``
-     - RMII domain resets with requests at growing delays, and a datapath
-       reset with 24-bit numbers near 9,000,000
+     - RMII domain resets with requests 40 to 940 ns after the reset write,
+       and a datapath reset with 24-bit numbers near 9,000,000
    * - ``clocks``
      - Sixteen fragments closing in the same bit, and receive clocks at
        ±50 ppm
+
+Receive line rate in the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs other than ``workload``, ``mix``, ``skew`` and the ±50 ppm part of
+``clocks`` drive the receive lines at 41 core cycles per bit, 1.39 times the
+E1 rate. The receive engine accepts bit periods down to 40 core cycles, as the
+End-of-fragment status section states, and a whole number of cycles keeps
+every line edge at one phase of the core clock, so a directed case can be
+aimed at one cycle and repeated. ``skew`` changes to 41 cycles only for its
+pool exhaustion phase, after its two delay phases. Delays stay in line bits
+(2 ms is 4,096 bits), and a ``BUNDLE_TIMER`` that must outlast a delay is
+scaled by the same factor from the rule of the Resequencer window section.
+Every transmit line runs at the E1 rate.
+
+The sign-off gives the testbench 40 s, and it misses that budget by far. The
+eleven runs simulate 35.8 ms of chip time and take 621 s together, at 50 to
+65 µs of chip time per second of simulation. The two delay phases of
+``skew`` alone need about 7 ms at the E1 rate.
 
 .. list-table::
    :header-rows: 1
