@@ -46,7 +46,7 @@ foreach {clock chains} {scan_clk0 {0 1 2} scan_clk1 {3 4} scan_clk2 {5 6} scan_c
     }
 }
 
-# E1 receive pins of group 0
+# E1 receive pins of group 1, whose receive engines capture them
 set e1_rx_inputs {}
 for {set link 3} {$link < 16} {incr link} {
     lappend e1_rx_inputs "e1_rx_clk\[$link\]"
@@ -54,8 +54,8 @@ for {set link 3} {$link < 16} {incr link} {
 for {set link 8} {$link < 16} {incr link} {
     lappend e1_rx_inputs "e1_rx_data\[$link\]"
 }
-set_input_delay {*}[at_mean_arrival scan_clk0] -min 0.0 [get_ports $e1_rx_inputs]
-set_input_delay {*}[at_mean_arrival scan_clk0] -max 10.0 [get_ports $e1_rx_inputs]
+set_input_delay {*}[at_mean_arrival scan_clk1] -min 0.0 [get_ports $e1_rx_inputs]
+set_input_delay {*}[at_mean_arrival scan_clk1] -max 10.0 [get_ports $e1_rx_inputs]
 
 # E1 transmit pins of group 2
 set e1_tx_outputs {e1_tx_clk}
@@ -75,7 +75,8 @@ set_output_delay {*}[at_mean_arrival scan_clk3] -max 10.0 $rmii_outputs
 
 # Reset
 # In test mode rst_n bypasses the synchronizers and reaches every flop of all four groups. The tester
-# moves it only while the scan clocks are stopped, so bound it as in functional mode and drop removal.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 8.566
+# moves it only while the scan clocks are stopped, within its 10 ns input window, so bound it by that
+# window and drop removal.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 10.0
 # No removal check, because no scan clock runs while rst_n changes.
 set_false_path -hold -from [get_ports rst_n]
