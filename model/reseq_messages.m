@@ -9,6 +9,7 @@ const
   DEPTH: 2;
   LINE_LOSSES: 1;
   RESETS: 1;
+  PERIOD_SENDS: 2;
 
 type
   link_t: 0..LINKS-1;
@@ -47,6 +48,8 @@ var
   newest: seq_t;
   newest_link: link_t;
   resync_pending: boolean;
+  stale_run: boolean;
+  stale_expired: boolean;
   resets: 0..RESETS;
 
   -- checker state
@@ -122,13 +125,20 @@ end;
 -- Until the bundle follows a restart the peer sends at most HALF - WINDOW
 -- new fragments. More would bring the new numbers round to the old expected
 -- one, or leave the bundle more than HALF behind once it has followed, which
--- takes thousands of fragments in a 12-bit space but few in this one.
+-- takes thousands of fragments in a 12-bit space but few in this one. Of
+-- these, at most PERIOD_SENDS go out before the loss timer has timed the run
+-- of old fragments, so that some are left to show the bundle that the run
+-- went on. At the default timer a real peer sends far fewer in one period
+-- than a 12-bit space allows.
 function may_send(): boolean;
 begin
   if next_send >= FRAGMENTS | next_send >= floor(true) + HALF then
     return false;
   endif;
   if restarted & !followed & !learning then
+    if !stale_expired then
+      return next_send < restart_at + PERIOD_SENDS;
+    endif;
     return next_send < restart_at + HALF - WINDOW;
   endif;
   return true;
@@ -189,6 +199,8 @@ begin
   undefine newest;
   undefine newest_link;
   resync_pending := false;
+  stale_run := false;
+  stale_expired := false;
 end;
 
 -- Pass the expected number
@@ -313,8 +325,13 @@ ruleset l: link_t do
         endif;
         fate[fragment] := REJECTED;
         if l = newest_link then
+          assert restarted & !followed "the newest link delivers an old fragment although the peer never restarted";
+          resync_pending := true;
+        elsif stale_expired then
+          cover window_empty() "a run of old fragments returns the bundle to learning";
           resync_pending := true;
         endif;
+        stale_run := true;
         pop(l);
       elsif distance < WINDOW then
         -- Store a fragment in the window
@@ -325,6 +342,8 @@ ruleset l: link_t do
         window[slot].fragment := fragment;
         fate[fragment] := IN_WINDOW;
         resync_pending := false;
+        stale_run := false;
+        stale_expired := false;
         note_newest(l, seq);
         if distance > 0 then
           ahead[l] := true;
@@ -337,6 +356,8 @@ ruleset l: link_t do
           assert fragment >= expected_number + WINDOW "a fragment in the window is read as beyond it";
         endif;
         flush := true;
+        stale_run := false;
+        stale_expired := false;
         note_newest(l, seq);
       endif;
     endif;
@@ -382,7 +403,16 @@ begin
   forget();
 end;
 
--- Resynchronize when the newest link delivers an old fragment
+-- Loss timer runs out during a run of old fragments
+-- Outside a wait the timer times the run from its first old fragment.
+rule "stale timer"
+  stale_run & !stale_expired & (window[expected % WINDOW].valid | window_empty())
+==>
+begin
+  stale_expired := true;
+end;
+
+-- Resynchronize on an old fragment from the newest link, or after a stale period
 rule "resynchronize"
   !learning & window_empty() & resync_pending
 ==>
@@ -450,9 +480,6 @@ invariant "an ahead link points at a stored fragment"
   forall l: link_t do
     ahead[l] -> window[ahead_slot[l]].valid
   end;
-
-invariant "the newest link delivers an old fragment only after a restart of the peer"
-  learning | !resync_pending | (restarted & !followed);
 
 cover "expected wraps while a link is idle"
   !learning & expected_number >= MODULUS + 1 & !ahead[1] & channel[1].count > 0;

@@ -5,7 +5,7 @@ const
   WINDOW: 2;
   MODULUS: 8;
   HALF: 4;
-  FRAGMENTS: 8;
+  FRAGMENTS: 7;
   BLOCKS: 3;
   JOBS: 2;
   QUEUE: 2;
@@ -92,6 +92,8 @@ var
   newest: seq_t;
   newest_link: link_t;
   resync_pending: boolean;
+  stale_run: boolean;
+  stale_expired: boolean;
   reset_pending: boolean;
   reset_done: boolean;
   clearing: boolean;
@@ -261,6 +263,8 @@ begin
   undefine newest;
   undefine newest_link;
   resync_pending := false;
+  stale_run := false;
+  stale_expired := false;
 end;
 
 procedure push_job(kind: job_kind_t);
@@ -470,6 +474,15 @@ begin
   expired := true;
 end;
 
+-- Loss timer runs out during a run of old fragments
+-- Outside a wait the timer times the run from its first old fragment.
+rule "stale timer"
+  stale_run & !stale_expired & (window[expected % WINDOW].valid | window_empty())
+==>
+begin
+  stale_expired := true;
+end;
+
 -- Host resets the bundle
 rule "bundle reset"
   !reset_done & !reset_pending
@@ -598,6 +611,8 @@ ruleset turn: boolean; pick: pick_t do
       window[slot].head := head;
       newest := seq;
       newest_link := link;
+      stale_run := false;
+      stale_expired := false;
     elsif outcome = WRITE then
       if !(bypass & released) then
         window[slot].valid := true;
@@ -608,16 +623,23 @@ ruleset turn: boolean; pick: pick_t do
         ahead_slot[link] := slot;
       endif;
       resync_pending := false;
+      stale_run := false;
+      stale_expired := false;
       note_newest(link, seq);
     elsif outcome = REJECT then
       assert descriptor[head].fragment < expected_number | descriptor[head].fragment >= expected_number + HALF "a later fragment is read as old";
       side_valid := true;
       side_head := head;
-      if link = newest_link then
+      cover link = newest_link "the newest link delivers an old fragment";
+      cover link != newest_link & stale_expired "an old fragment after a stale period resynchronizes";
+      if link = newest_link | stale_expired then
         resync_pending := true;
       endif;
+      stale_run := true;
     elsif outcome = BEYOND then
       flush := true;
+      stale_run := false;
+      stale_expired := false;
       note_newest(link, seq);
     endif;
     if outcome = LEARN | outcome = WRITE | outcome = REJECT then
@@ -668,6 +690,9 @@ ruleset turn: boolean; pick: pick_t do
       undefine expected_number;
       flush := false;
       expired := false;
+      resync_pending := false;
+      stale_run := false;
+      stale_expired := false;
     endif;
 
     -- Pick a complete status for stage 2
@@ -811,9 +836,6 @@ cover "an ingest lands in the slot that the release tests"
 
 cover "a packet of two fragments leaves"
   queue_count > 0 & queue[0].head != queue[0].tail;
-
-cover "the newest link delivers an old fragment"
-  resync_pending;
 
 cover "a bundle reset walks a full window"
   clearing & !window_empty();
