@@ -96,7 +96,14 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the chains leave through the test_mode muxes of e1_tx_data[7:0]"
 
-# Static drop
-# Feed points go here once the pad ring is placed: the five core VDD and VSS pad pairs.
+# Static drop, fed at the five core VDD and VSS pad pairs of the ring
 [power]
 mode = "func"
+
+# Pad ring views beside the kit's cells, so that the layout export knows the pad cells,
+# corners, fillers and bond pads
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
