@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show. A second review
 later worked six cases at limits and resets through the plan. The project's
-own findings, from deriving the sizes and margins of the specification, follow
-the two reviews.
+own findings, from deriving the sizes and margins of the specification and
+from checking the resequencer, follow the two reviews.
 
 Each row gives the failing case, its severity, the fix or the reason for none,
 and what covers it. Testbench runs are named as you select them,
@@ -102,8 +102,8 @@ Plan review
      - A per-link ahead flag, set when the link delivers a number beyond the
        expected one and cleared when the release passes it.
      - ``+test=sequence`` (passes): link 9 idle while link 8 crosses the
-       12-bit wrap, then 1 ms late. The message model has a cover for the
-       wrap, but it still fails on M1 of *Resequencer models*.
+       12-bit wrap, then 1 ms late. The message model (passes) reaches its
+       cover for the wrap.
    * - R8
      - 337 µm per side around a 2.05 mm core need a 2.73 mm die, and a
        2.6 mm die leaves a 1.93 mm core at 60% utilization.
@@ -182,7 +182,8 @@ Second review
        again when the link with the newest number goes back, when a fragment
        lies beyond the window, or when an old fragment arrives after a whole
        loss-timer period of old fragments only (N5). Learning clears every
-       one of these causes.
+       one of these causes, and the end of a run of old fragments wins over
+       the loss timer (N6).
      - ``+test=domains``: a datapath reset near 9,000,000, delivery again
        within four loss-timer periods. ``+test=resets``: a bundle reset in
        service. Both parts pass, and both runs fail only on the cut host
@@ -277,5 +278,22 @@ Own findings
        only. A single late fragment followed by silence never does this.
      - ``+test=model`` (passes): a restart on the link that did not deliver
        the newest number, while the newest link stays idle, is rejected for
-       about one loss-timer period and then delivered. The message model lacks this rule and still deadlocks
-       (M1 of *Resequencer models*).
+       about one loss-timer period and then delivered. Both models hold the
+       rule and pass (M1 of *Resequencer models*). No run has a restarted
+       peer that pauses for several loss-timer periods after its first new
+       fragments.
+   * - N6
+     - A run of old fragments has lasted a whole loss-timer period, and then
+       a fragment is stored. The store ends the run, but the loss timer,
+       which holds at its limit, marks the run expired again. The next old
+       fragment, however late and on whichever link, sends the bundle back to
+       learning and costs one lost fragment.
+     - medium
+     - Fixed. A store, a learn, a fragment beyond the window, a return to
+       learning or the end of a bundle reset ends the run and wins over the
+       timer in the same cycle. The assertion ``stale_consistent`` allows an
+       expired run only while the run lasts.
+     - A unit simulation of the resequencer, which failed at all eight
+       alignments of the store against the release turn and now passes at
+       all eight. No testbench run has this case yet, and the models pass
+       with and without the fault (M3 of *Resequencer models*).

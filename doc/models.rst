@@ -16,9 +16,8 @@ at which two links can race for one slot and numbers can wrap.
 The models describe the resequencer as the *Ruidoso-IWF specification*
 states it in its sections Resequencer and reassembly and Special cases. Where
 the RTL and a model differ, the specification decides, and the difference is
-a fault of one of them. The message model still lacks the third rule by which
-a bundle learns again, a whole loss-timer period of old fragments only, which
-the specification and the RTL now have (M1).
+a fault of one of them. Both models hold all three rules by which a bundle
+learns again, including the one for a run of old fragments (M1).
 
 Running the models
 ------------------
@@ -54,6 +53,17 @@ bundle waits with a stored fragment, so every timer setting is covered. The
 peer may restart its numbering once, and the host may reset the bundle once,
 though not both in one run.
 
+A bundle also returns to learning after a run of old fragments. The first old
+fragment that the bundle rejects starts the run, and a store, a learn, a
+fragment beyond the window, a resynchronization or a bundle reset ends it.
+Outside a wait the loss timer times the run, and here too the model lets it
+run out at any moment. An old fragment that arrives after the timer has run
+out marks the bundle for resynchronization, whichever link delivers it, and
+the bundle learns again once its window is empty. A period without arrivals
+never does this. Until the bundle follows a restarted peer, the peer sends at
+most two new fragments before the timer has run out (``PERIOD_SENDS``) and at
+most ``HALF`` − ``WINDOW`` in all.
+
 A checker numbers the fragments in sending order and follows each one (unsent,
 on a line, lost on the line, in the window, released, rejected). The sequence
 number that the resequencer sees is the checker's number modulo the small
@@ -87,6 +97,10 @@ sequence space, so the space wraps within a run.
    * - ``RESETS``
      - 1
      - Bundle resets in one run
+   * - ``PERIOD_SENDS``
+     - 2
+     - New fragments of a restarted peer before the loss timer has timed the
+       run of old fragments
 
 The checks are:
 
@@ -111,7 +125,9 @@ The checks are:
      - An ahead link points at an empty slot
    * - Resynchronization
      - The link with the newest number delivers an old fragment although the
-       peer never restarted
+       peer never restarted. This is asserted when the fragment is rejected,
+       because a run of old fragments can also set the pending
+       resynchronization.
    * - Restart
      - The bundle stores a fragment of a restarted peer under its old
        numbering
@@ -121,8 +137,9 @@ The checks are:
 Covers show that the model reaches the cases it exists for: the expected
 number wrapping while a link is idle, a fragment beyond the window forcing a
 loss, every link ahead of an empty slot, a fragment beyond an empty window
-resynchronizing, the bundle following a restarted peer, and the bundle
-learning again after a reset. A cover that is never reached fails the run.
+resynchronizing, the bundle following a restarted peer, a run of old
+fragments returning the bundle to learning, and the bundle learning again
+after a reset. A cover that is never reached fails the run.
 
 Pipeline model
 --------------
@@ -134,7 +151,10 @@ picks a complete status for the next edge, in the same order and with the same
 bypass as the RTL. The release may take the bundle's turn or not in any edge,
 which covers the eight-bundle round robin. The receive engines, the pool
 writer's written flag, the loss timer, the host's bundle reset, reassembly and
-egress are separate rules that can fire between any two edges.
+egress are separate rules that can fire between any two edges. A further
+timer rule marks a run of old fragments as expired at any edge in which the
+bundle does not wait. The start of a bundle reset clears the pending
+resynchronization and the run, as in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +175,8 @@ egress are separate rules that can fire between any two edges.
    * - Window
      - Valid bit and head block per slot, ahead flag and slot per link,
        expected number, learning, flush, expired, newest number and link,
-       resynchronization pending, reset pending and clearing
+       resynchronization pending, run of old fragments and its expiry, reset
+       pending and clearing
    * - Job queue and side register
      - Release, loss, free and reset-packet jobs in order, and one rejected
        chain waiting to be freed
@@ -181,7 +202,7 @@ egress are separate rules that can fire between any two edges.
      - 8, 4
      - Sequence space and the distance from which a number reads as old
    * - ``FRAGMENTS``
-     - 8
+     - 7
      - Fragments the peer sends before traffic drains and starts again
    * - ``BLOCKS``
      - 3
@@ -218,7 +239,8 @@ The checks are:
 
 Its covers are an ingest that lands in the slot that the release tests, a
 packet of two fragments leaving, the newest link delivering an old fragment,
-and a bundle reset walking a window that holds fragments.
+an old fragment after an expired run resynchronizing the bundle, and a bundle
+reset walking a window that holds fragments.
 
 What the models leave out
 -------------------------
@@ -234,22 +256,32 @@ What the models leave out
   window of 64 against a 12-bit space behaves as one of 4 against 16 for
   every rule, because the rules use only the distance from the expected number
   and its comparison with ``WINDOW`` and half the space.
-* The pipeline model's numbers do not wrap (8 fragments in a space of 8),
-  which keeps its run within five minutes. The message model covers the wrap.
+* The pipeline model's numbers do not wrap (7 fragments in a space of 8),
+  which keeps its run within five minutes. With the run of old fragments in
+  the model, 8 fragments took 359 s. The message model covers the wrap.
 * A restarted peer whose new numbers read as a number inside the window.
   Nothing in the fragments tells them from real ones.
-* A restarted peer that sends more than ``HALF`` − ``WINDOW`` fragments before
-  the bundle follows it. In the model's small space more would bring the new
-  numbers round to the old expected number, which a 12-bit space does only
-  after about 2,000 fragments.
+* A restarted peer that sends more than ``HALF`` − ``WINDOW`` − 1 new
+  fragments in one loss-timer period. Its new numbers then reach the window
+  before the bundle follows. With 12-bit numbers and a window of 64 that is
+  1,983 fragments, which cannot happen at the default timer of 373 units
+  (3.27 ms). At the largest setting (4,095 units, 35.9 ms) a 16-link bundle
+  can carry that many if its fragments take about 74 bytes or less on the
+  line.
+* How the RTL shares one timer between a wait and a run of old fragments. A
+  run that starts during a wait is not timed from its first fragment, because
+  the timer counts for the wait and restarts at each release or loss. The
+  model lets the timer run out at any moment instead.
 * A bundle reset within one differential delay of the previous learning. The
   bundle may then learn a fragment older than one already delivered and
   deliver a packet out of order.
 * Order across a learning point. Each learning starts a new order, so the
-  models check order between two learning points only.
+  models check order between two learning points only. A needless return to
+  learning, which costs one lost fragment, therefore breaks no check. Because
+  the timer may run out at any moment, a run left expired also looks like one
+  whose timer has just run out. A message model with the fault of M3 built in
+  (a store that leaves the run expired) still passes.
 * Configuration changes, link enables and resets other than the bundle reset.
-* The return to learning after a whole loss-timer period of old fragments
-  only, which the message model needs to pass M1.
 * How the RTL meets the clock. It measures the distance of a fragment a stage
   before it classifies it, writes the newest number a cycle late and reads
   the release slot a cycle early, each with a bypass for a change in between.
@@ -298,34 +330,50 @@ Findings
        lasts until the new numbers reach the old expected one.
      - Message, deadlock
      - Fixed in the RTL. A bundle with an empty window learns again when an
-       old fragment arrives after a whole loss-timer period of old fragments
-       only, and learning clears every cause. The testbench's ``model`` run
-       plays this case and passes. The restarted fragments are rejected for
-       about one loss-timer period and then delivered, with one lost count.
-       The message model itself has not been updated and still deadlocks, so
-       it stays a listed miss. A copy of the model with a related rule,
-       which learns one period after the first old fragment without waiting
-       for another, passes.
+       old fragment arrives a whole loss-timer period after the first of a
+       run of old fragments, and learning clears every cause. Both models
+       hold the rule and pass. The testbench's ``model`` run plays this case
+       and passes. The restarted fragments are rejected for about one
+       loss-timer period and then delivered, with one lost count.
    * - M2
      - A release that ran ahead of the written flag reads the tail of a head
        block that the pool writer has not yet written.
      - Pipeline, with the written flag taken out of the ingest pick
      - The design waits for the written flag, and the model passes.
+   * - M3
+     - A fragment is stored after a run of old fragments has expired. The
+       store ends the run, but the loss timer, which holds at its limit,
+       marks the run expired again in the same cycle. The next old fragment,
+       however late and on whichever link, then makes the bundle learn again
+       with one lost fragment.
+     - None. Found beside the models and shown by a unit simulation of the
+       resequencer.
+     - Fixed in the RTL. The end of a run (a store, a learn, a fragment
+       beyond the window, a resynchronization or the end of a bundle reset)
+       now wins over the timer, and the assertion ``stale_consistent``
+       allows an expired run only while the run lasts. The unit simulation
+       failed at all eight alignments of the store against the release turn
+       and now passes at all eight. The models pass with and without the
+       fault (see What the models leave out).
 
-Each case and each cover above has a directed test in the testbench. The
-restart on the newest link and on the other link while the newest stays idle,
-and a loss with both links ahead, are in the ``model`` run. Ingest and release
-on one slot, an idle link across a wrap and fragments beyond the window are
-in the ``sequence`` run, a close before its written flag in the first part of
-``clocks``, and a bundle reset in service in ``resets``.
+Most of these cases and covers have a directed test in the testbench. The
+restart on the newest link, the restart on the other link while the newest
+stays idle (M1), and a loss with both links ahead are in the ``model`` run.
+The M1 case also returns the bundle to learning through a run of old
+fragments. Ingest and release on one slot, an idle link across a wrap and
+fragments beyond the window are in the ``sequence`` run, a close before its
+written flag in the first part of ``clocks``, and a bundle reset in service in
+``resets``. Two cases are not in the testbench yet. In the first, a restarted
+peer sends two new fragments and then pauses for several loss-timer periods,
+and no fragment may be lost during the pause. The second is M3.
 
 Results
 -------
 
-The first two rows are runs of ``make model`` on the models as they stand,
-on four threads, and the third is a copy of the message model with the tried
-rule, run the same way. A failing run stops at its first error, so its state count
-depends on the order in which the threads meet the states.
+Both rows are from one run of ``make model`` on the models as they stand, on
+four threads, which took 6 min 42 s in all. Times depend on the load that
+other work puts on the machine. The message model alone took 208 s on a
+busier machine, and the pipeline model alone 180 s.
 
 .. list-table::
    :header-rows: 1
@@ -337,17 +385,12 @@ depends on the order in which the threads meet the states.
      - Rules fired
      - Time
    * - Message
-     - Fails (M1), a listed miss
-     - 36,906 to 77,785
-     - 83,106 to 183,122
-     - 1 s
+     - Passes, every cover reached
+     - 19,134,167
+     - 64,454,535
+     - 196 s
    * - Pipeline
-     - Passes
-     - 9,163,846
-     - 47,008,712
-     - 165 to 182 s
-   * - Message with the tried M1 rule, a copy
-     - Passes
-     - 16,259,974
-     - 52,445,858
-     - 141 s
+     - Passes, every cover reached
+     - 9,201,622
+     - 48,681,978
+     - 189 s

@@ -153,14 +153,16 @@ expected number. A bundle returns to learning, with one fragment counted lost
   old fragment arrives after it. This follows a peer that restarted its
   numbering and sends only on links other than the newest one.
 
-The run of old fragments starts with the first fragment rejected as old, and
-a fragment that is stored, learned or held beyond the window ends it. While
-the bundle does not wait for a missing fragment, the loss timer times the run
-and stops at T. The rule needs an old fragment after the whole period, so a
-single late fragment followed by silence never sends the bundle back to
-learning. Entering learning clears every cause (the pending resynchronization,
-the run and the timer), so one return to learning costs one lost count and
-does not repeat by itself.
+The run of old fragments starts with the first fragment rejected as old. A
+fragment that is stored, learned or held beyond the window ends it, and so do
+a return to learning and a bundle reset. While the bundle does not wait for a
+missing fragment, the loss timer times the run and stops at T. An end of the
+run wins over the timer in the same cycle, so after a store the next old
+fragment starts a new run and never finds the old one expired. The rule needs
+an old fragment after the whole period, so a single late fragment followed by
+silence never sends the bundle back to learning. Entering learning clears
+every cause (the pending resynchronization, the run and the timer), so one
+return to learning costs one lost count and does not repeat by itself.
 
 Reassembly keeps one packet state per bundle. A fragment with the B bit starts
 a packet, and the fragments after it are linked to its chain until one with
@@ -1281,7 +1283,11 @@ selected with ``+test=NAME`` and ends in ``BENCH PASS`` or ``BENCH FAIL``.
        the models' cases of ingest and release on one slot
    * - ``model``
      - The models' restart cases (on the newest link, and on the other link
-       while the newest stays idle) and a loss with both links ahead
+       while the newest stays idle) and a loss with both links ahead. The
+       second restart returns the bundle to learning through a run of old
+       fragments. Not yet covered: a restarted peer that pauses for several
+       loss-timer periods after its first new fragments, and a store after an
+       expired run.
    * - ``errors``
      - Every receive error on both sides, staging full, and a backed-up
        bundle whose only link is disabled
