@@ -295,5 +295,6 @@ Own findings
        expired run only while the run lasts.
      - A unit simulation of the resequencer, which failed at all eight
        alignments of the store against the release turn and now passes at
-       all eight. No testbench run has this case yet, and the models pass
-       with and without the fault (M3 of *Resequencer models*).
+       all eight, and the ``model`` run, which fails on the resequencer from
+       before the fix. The models pass with and without the fault (M3 of
+       *Resequencer models*).

@@ -363,9 +363,10 @@ The M1 case also returns the bundle to learning through a run of old
 fragments. Ingest and release on one slot, an idle link across a wrap and
 fragments beyond the window are in the ``sequence`` run, a close before its
 written flag in the first part of ``clocks``, and a bundle reset in service in
-``resets``. Two cases are not in the testbench yet. In the first, a restarted
-peer sends two new fragments and then pauses for several loss-timer periods,
-and no fragment may be lost during the pause. The second is M3.
+``resets``. The ``model`` run also plays a restarted peer that sends two new
+fragments and then pauses for several loss-timer periods, during which no
+fragment may be lost, and M3, which it was seen to fail on the resequencer
+from before the fix.
 
 Results
 -------

@@ -1285,9 +1285,9 @@ selected with ``+test=NAME`` and ends in ``BENCH PASS`` or ``BENCH FAIL``.
      - The models' restart cases (on the newest link, and on the other link
        while the newest stays idle) and a loss with both links ahead. The
        second restart returns the bundle to learning through a run of old
-       fragments. Not yet covered: a restarted peer that pauses for several
-       loss-timer periods after its first new fragments, and a store after an
-       expired run.
+       fragments. It also plays a restarted peer that pauses for several
+       loss-timer periods after its first new fragments, a lost fragment that
+       arrives late followed by silence, and a store after an expired run.
    * - ``errors``
      - Every receive error on both sides, staging full, and a backed-up
        bundle whose only link is disabled
