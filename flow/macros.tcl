@@ -102,3 +102,10 @@ foreach {column row role index} $macro_slots {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   puts [format "macros: %-10s %d at %7.1f %7.1f %s, %s" $role $index $x $y $orientation $name]
 }
+
+# Keep the gap between the columns for the wires that cross the block. The
+# pin channels stay open, because read-data flops can reach into the gap.
+for {set row 1} {$row <= 5} {incr row} {
+  create_blockage -region [list [expr {$column_x(west) + $width_2p}] $row_y($row) \
+    $column_x(east) [expr {$row_y($row) + $height_2p}]]
+}

@@ -11,6 +11,11 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# One tie cell for each load, placed beside it. Shared ties are split later
+# next to the old tie cell, which sends hundreds of SRAM tie-offs across the
+# SRAM block.
+repair_tie_fanout -separation $tie_separation
+
 # Output flops and engines by their pads, read-data flops by their SRAMs
 source $flow_dir/port_flops.tcl
 source $flow_dir/sram_flops.tcl

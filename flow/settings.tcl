@@ -31,9 +31,13 @@ set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set macro_halo 30.0
 set pin_channel 100.0
 set back_gap 40.0
-set column_gap 40.0
-set keepout_gap 0.0
 set east_column_width 450.0
+set channel_density 30
+
+# Vertical wires cross the block only between its two columns, and wires
+# from the south band reach the east column only above the keep-out
+set column_gap 140.0
+set keepout_gap 150.0
 
 # Power grid
 set ring_width 5.0
@@ -52,6 +56,18 @@ set signal_layer_max Metal5
 set clock_layer_min Metal3
 set clock_layer_max Metal5
 
+# Share of tracks held back from global routing on each layer
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+
+# Antenna diodes, and the share of each ratio kept in hand
+set antenna_diode sg13g2_antennanp
+set antenna_margin 20
+
+# Row fillers, and the wall time after which detailed routing stops with
+# the markers it has left
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_time_limit 7200
+
 # Scan: chains of each clock group, and the height of the bands that a
 # chain runs through in turn
 set scan_chain_groups {0 {0 1 2} 1 {3 4} 2 {5 6} 3 {7}}
@@ -60,10 +76,34 @@ set chain_band 50.0
 # Placement: engine registers held in a band in front of their link's pads
 set engine_band_depth 250.0
 set place_density 0.55
+set tie_separation 1.0
 set max_displacement 200
 
 # Timing judged at placement
 set setup_target_ns -0.43
+
+# Cells left to synthesis or kept out of every repair
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Clock trees: the slew bound at the slow corner keeps register clock pins
+# near 150 ps at the typical one, and half the 0.6 ns skew budget is left
+# for routing and the fast corner
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_max_skew 0.3
+set clock_max_slew 0.25
+
+# Repair after the tree: hold into the SRAM inputs needs a 0.1 ns margin to
+# survive extraction at the fast corner
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Repair on routed wires: setup keeps what the slow corner's maximum RC
+# takes on long nets, and slew and load keep part of their limits in hand
+set routed_setup_margin 0.6
+set routed_hold_margin 0.05
+set slew_margin 30
+set cap_margin 20
 
 # Checks on the placed design: cells and macros over the core, keep-out included
 set utilization_range {0.45 0.60}

@@ -72,7 +72,37 @@ foreach macro [$block getInsts] {
     place_fixed $block $flop $x [expr {$first_row + $row * $step}]
     set row_end($row) [[$flop getBBox] xMax]
     incr held
+
+    # Outer edge of the flop rows
+    set flop_box [$flop getBBox]
+    if {![info exists flop_edge($macro)]} {
+      set flop_edge($macro) [expr {$step > 0 ? [$flop_box yMax] : [$flop_box yMin]}]
+    } elseif {$step > 0} {
+      set flop_edge($macro) [expr {max($flop_edge($macro), [$flop_box yMax])}]
+    } else {
+      set flop_edge($macro) [expr {min($flop_edge($macro), [$flop_box yMin])}]
+    }
   }
   puts "SRAM flops: [llength $pins] read-data flops in front of [$macro getName]"
 }
 puts "SRAM flops: $held flops held at their SRAM pins"
+
+# Thin out the logic in each channel between two pin edges, beyond the flop
+# rows. Its nets can leave only at the channel ends, because the SRAMs block
+# the vertical layers, so the channel keeps room for the SRAM port logic alone.
+foreach lower [array names flop_edge] {
+  if {[$lower getOrient] ne "MX"} {
+    continue
+  }
+  foreach upper [array names flop_edge] {
+    if {[$upper getOrient] ne "R0" || [[$upper getBBox] xMin] != [[$lower getBBox] xMin]
+        || [[$upper getBBox] yMin] <= [[$lower getBBox] yMax]
+        || [[$upper getBBox] yMin] - [[$lower getBBox] yMax] > ($pin_channel + $row_height) * $dbu} {
+      continue
+    }
+    set region [list [expr {[[$lower getBBox] xMin] / double($dbu)}] [expr {$flop_edge($lower) / double($dbu)}] \
+      [expr {[[$lower getBBox] xMax] / double($dbu)}] [expr {$flop_edge($upper) / double($dbu)}]]
+    create_blockage -region $region -max_density $channel_density
+    puts [format "SRAM flops: channel %.1f %.1f %.1f %.1f held to %d%% density" {*}$region $channel_density]
+  }
+}

@@ -1,0 +1,37 @@
+# Final database, DEF and netlist
+
+source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [info script]]
+set_thread_count $::env(THREADS)
+
+set ::clock_tree_built 1
+read_db $out_dir/route.odb
+source $flow_dir/corners.tcl
+read_sdc $::env(SDC)
+
+# Metal fill over the whole die, held to the kit's fill rules
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+density_fill -rules $platform_dir/fill.json \
+  -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
+global_connect
+puts "final: metal fill added"
+
+# Checkpoint, before extraction drops the router's patches
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog -remove_cells $filler_cells $out_dir/final.v
+puts "final: written"
+
+# Timing on extracted parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/final.spef
+read_spef $out_dir/final.spef
+report_checks -path_delay max -group_path_count 10 -corner slow -format full_clock_expanded > $out_dir/final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -corner fast -format full_clock_expanded > $out_dir/final_hold.rpt
+report_clock_latency -corner slow
+report_clock_latency -corner fast
+report_design_area
+report_tns
+puts [format "final: worst setup %.3f ns, worst hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]
