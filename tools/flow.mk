@@ -1,4 +1,4 @@
-# Layout flow through placement
+# Layout flow
 
 LAYOUT := laypnr -exit
 FLOW_LOG = $(OUT_DIR)/$(1).log
@@ -17,7 +17,12 @@ $(OUT_DIR)/synth.v: $(call stamp,rtl) $(call stamp,constraints) tools/synth.tcl
 .PHONY: floorplan
 floorplan: $(OUT_DIR)/floorplan.odb
 
-$(OUT_DIR)/floorplan.odb: $(OUT_DIR)/synth.v $(call stamp,flow) $(call stamp,constraints)
+# The placement stages rerun on an edit of their own scripts; the later
+# stages follow their scripts by date
+LATE_SCRIPTS := flow/corners.tcl flow/cts.tcl flow/route_global.tcl flow/route.tcl flow/final.tcl flow/gds.py
+STAMP_placement := $(filter-out $(LATE_SCRIPTS) flow/picture.tcl,$(sort $(wildcard flow/*.tcl)))
+
+$(OUT_DIR)/floorplan.odb: $(OUT_DIR)/synth.v $(call stamp,placement) $(call stamp,constraints)
 	@echo "floorplan: $(TOP)"
 	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(call FLOW_LOG,floorplan)
 
@@ -39,6 +44,53 @@ $(OUT_DIR)/placed.def: $(OUT_DIR)/place_global.def
 	@echo "place: $(TOP)"
 	$(LAYOUT) flow/place.tcl 2>&1 | tee $(call FLOW_LOG,place)
 
+# Clock trees, then setup and hold repair at both corners
+.PHONY: cts
+cts: $(OUT_DIR)/cts.def
+
+$(OUT_DIR)/cts.def: $(OUT_DIR)/placed.def flow/cts.tcl flow/corners.tcl flow/settings.tcl
+	@echo "cts: $(TOP)"
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(call FLOW_LOG,cts)
+
+# Global routing, repair on the routes and antenna diodes
+.PHONY: route_global
+route_global: $(OUT_DIR)/route_global.def
+
+$(OUT_DIR)/route_global.def: $(OUT_DIR)/cts.def flow/route_global.tcl
+	@echo "route_global: $(TOP)"
+	$(LAYOUT) flow/route_global.tcl 2>&1 | tee $(call FLOW_LOG,route_global)
+
+# Row fillers and detailed routing
+.PHONY: route
+route: $(OUT_DIR)/route.def
+
+$(OUT_DIR)/route.def: $(OUT_DIR)/route_global.def flow/route.tcl
+	@echo "route: $(TOP)"
+	$(LAYOUT) flow/route.tcl 2>&1 | tee $(call FLOW_LOG,route)
+
+# Metal fill, final database, DEF, netlist and parasitics
+$(OUT_DIR)/final.def $(OUT_DIR)/final.odb $(OUT_DIR)/final.v &: $(OUT_DIR)/route.def flow/final.tcl
+	@echo "final: $(TOP)"
+	$(LAYOUT) flow/final.tcl 2>&1 | tee $(call FLOW_LOG,final)
+
+# GDS: the kit's cell layouts merged into the DEF, then the kit's seal ring
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+  $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+  $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+DIE_SIZE = $(shell sed -n 's/^set die_size \([0-9.]*\)/\1/p' flow/settings.tcl)
+
+$(OUT_DIR)/final.gds: $(OUT_DIR)/final.def flow/gds.py
+	@echo "gds: $(TOP), die $(DIE_SIZE) um"
+	GDS_DEF=$< GDS_OUT=$(OUT_DIR)/merged.gds GDS_MAP=$(PLATFORM_DIR)/sg13g2.map \
+	  GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" klayout -zz -r flow/gds.py 2>&1 | tee $(call FLOW_LOG,gds)
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd input=$(OUT_DIR)/merged.gds -rd output=$@ 2>&1 | tee -a $(call FLOW_LOG,gds)
+	@test -s $@
+
 # Picture of the placed layout
 PICTURE := doc/images/placed.png
 
@@ -48,6 +100,20 @@ picture: $(PICTURE)
 $(PICTURE): $(OUT_DIR)/placed.def flow/picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+# Picture of the routed layout
+ROUTED_PICTURE := doc/images/routed.png
+
+.PHONY: routed_picture
+routed_picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(OUT_DIR)/final.def flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+
+# Routed layout, GDS and picture
+.PHONY: final
+final: $(OUT_DIR)/final.gds $(ROUTED_PICTURE)
 
 # Floorplan and scan targets on the placed design
 .PHONY: check_floorplan check-floorplan
