@@ -11,12 +11,12 @@ set row_height 3.78
 set sram_2p RM_IHPSG13_2P_512x32_c2_bm_bist
 set sram_1p RM_IHPSG13_1P_512x32_c2_bm_bist
 
-# Floorplan: square die at 53% utilization of the core, re-derived at RTL freeze.
-# The first synthesis holds 1,326,542 um2 of cells, 243,768 more once its
-# 16,794 flops take their scan twins, and 1,435,571 um2 of SRAMs. That is
-# 3,005,880 um2, over 0.53 a core of 2,381 um, and 337 um of seal ring, bond
-# pad, pad and core ring on each side make the die.
-set die_size 3055.0
+# Floorplan: the RTL freeze outline, a square die at 53% utilization of the core.
+# The utilization check on the freeze netlist's global placement counts
+# 1,800,001 um2 of cells and 1,435,571 um2 of SRAMs, so 53% needs a core of
+# 2,471 um, and 337 um of seal ring, bond pad, pad and core ring on each side
+# make the die 3,145 um.
+set die_size 3145.0
 set seal_offset 70.0
 set bondpad_size 70.0
 set pad_length 180.0
