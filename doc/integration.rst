@@ -1,7 +1,7 @@
 Ruidoso-IWF integration notes
 =============================
 
-Ruidoso-IWF comes to you as a whole die: a 3.055 mm square in IHP SG13G2 with
+Ruidoso-IWF comes to you as a whole die: a 3.145 mm square in IHP SG13G2 with
 its pad ring, bond pads, seal ring and fill, built as one flat level named
 ``ruidoso``. It joins sixteen E1 line interfaces to one RMII Ethernet PHY.
 These notes give what you need to place it in a package and on a board, to
@@ -17,103 +17,102 @@ The ring holds 79 pads: 61 signal pads, five ``VDD``/``VSS`` core pairs and four
 ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``. Each
 pad cell is 80 µm wide and 180 µm deep, with a 70 µm bond pad on its outer
 side, 70 µm inside the die edge. The pads of a side are spread evenly over its
-2,415 µm between the corner cells, at 127.1 µm on the north and 105.0 µm on the
+2,505 µm between the corner cells, at 131.8 µm on the north and 108.9 µm on the
 west. The south and east rows stop at the keep-out at the core's south-east
-corner, which leaves the pad slots in front of it to the process monitor, so
-their pads are spread over 1,812 µm, at 95.4 µm on the south and 100.7 µm on
-the east.
+corner, which leaves the pad slots in front of it to the process monitor. The
+south pads are therefore spread over 1,883 µm at 99.1 µm, and the east pads
+over 1,880 µm at 104.4 µm.
 
 The E1 pads follow the line interface's board order, counter-clockwise from
 the east end of the north side, with ``rx_clk``, ``rx_data`` and ``tx_data``
 for each link. The core grid is fed only by the five core pairs, so every
 ``VDD`` and ``VSS`` pad must be bonded. The table numbers the pads
 counter-clockwise and gives each pad's centre along its side, in µm from the
-die's south-west corner. The positions follow the trial floorplan, which is
-sized from the first synthesis, and they move when the die is sized again at
-RTL freeze.
+die's south-west corner. The positions are those of the floorplan sized from
+the RTL freeze netlist.
 
 ===  =====  ==================  ============  ===========  ==========
 Pad  Side   Signal              Cell          Centre (µm)  Test use
 ===  =====  ==================  ============  ===========  ==========
-1    North  ``e1_rx_clk[0]``    IOPadIn       x = 2671     scan_clk0
-2    North  ``e1_rx_data[0]``   IOPadIn       x = 2544     scan in 0
-3    North  ``e1_tx_data[0]``   IOPadOut16mA  x = 2417     scan out 0
-4    North  ``e1_rx_clk[1]``    IOPadIn       x = 2290     scan_clk1
-5    North  ``e1_rx_data[1]``   IOPadIn       x = 2163     scan in 1
-6    North  ``e1_tx_data[1]``   IOPadOut16mA  x = 2036     scan out 1
-7    North  ``e1_rx_clk[2]``    IOPadIn       x = 1909     scan_clk2
-8    North  ``e1_rx_data[2]``   IOPadIn       x = 1782     scan in 2
-9    North  ``e1_tx_data[2]``   IOPadOut16mA  x = 1655     scan out 2
-10   North  ``VDD``             IOPadVdd      x = 1527
-11   North  ``VSS``             IOPadVss      x = 1400
-12   North  ``IOVDD``           IOPadIOVdd    x = 1273
-13   North  ``IOVSS``           IOPadIOVss    x = 1146
-14   North  ``e1_rx_clk[3]``    IOPadIn       x = 1019
-15   North  ``e1_rx_data[3]``   IOPadIn       x = 892      scan in 3
-16   North  ``e1_tx_data[3]``   IOPadOut16mA  x = 765      scan out 3
-17   North  ``e1_rx_clk[4]``    IOPadIn       x = 638
-18   North  ``e1_rx_data[4]``   IOPadIn       x = 511      scan in 4
-19   North  ``e1_tx_data[4]``   IOPadOut16mA  x = 384      scan out 4
-20   West   ``e1_rx_clk[5]``    IOPadIn       y = 2683
-21   West   ``e1_rx_data[5]``   IOPadIn       y = 2577     scan in 5
-22   West   ``e1_tx_data[5]``   IOPadOut16mA  y = 2473     scan out 5
-23   West   ``e1_rx_clk[6]``    IOPadIn       y = 2367
-24   West   ``e1_rx_data[6]``   IOPadIn       y = 2263     scan in 6
-25   West   ``e1_tx_data[6]``   IOPadOut16mA  y = 2157     scan out 6
-26   West   ``e1_rx_clk[7]``    IOPadIn       y = 2053
-27   West   ``e1_rx_data[7]``   IOPadIn       y = 1947     scan in 7
-28   West   ``e1_tx_data[7]``   IOPadOut16mA  y = 1843     scan out 7
-29   West   ``VDD``             IOPadVdd      y = 1737
-30   West   ``IOVDD``           IOPadIOVdd    y = 1633
-31   West   ``e1_tx_clk``       IOPadOut16mA  y = 1527
-32   West   ``IOVSS``           IOPadIOVss    y = 1423
-33   West   ``VSS``             IOPadVss      y = 1317
-34   West   ``e1_rx_clk[8]``    IOPadIn       y = 1213
-35   West   ``e1_rx_data[8]``   IOPadIn       y = 1107
-36   West   ``e1_tx_data[8]``   IOPadOut16mA  y = 1003
-37   West   ``e1_rx_clk[9]``    IOPadIn       y = 897
-38   West   ``e1_rx_data[9]``   IOPadIn       y = 793
-39   West   ``e1_tx_data[9]``   IOPadOut16mA  y = 687
-40   West   ``e1_rx_clk[10]``   IOPadIn       y = 583
-41   West   ``e1_rx_data[10]``  IOPadIn       y = 477
-42   West   ``e1_tx_data[10]``  IOPadOut16mA  y = 373
-43   South  ``e1_rx_clk[11]``   IOPadIn       x = 368
-44   South  ``e1_rx_data[11]``  IOPadIn       x = 463
-45   South  ``e1_tx_data[11]``  IOPadOut16mA  x = 558
-46   South  ``e1_rx_clk[12]``   IOPadIn       x = 654
-47   South  ``e1_rx_data[12]``  IOPadIn       x = 749
-48   South  ``e1_tx_data[12]``  IOPadOut16mA  x = 845
-49   South  ``e1_rx_clk[13]``   IOPadIn       x = 940
-50   South  ``e1_rx_data[13]``  IOPadIn       x = 1035
-51   South  ``e1_tx_data[13]``  IOPadOut16mA  x = 1131
-52   South  ``VDD``             IOPadVdd      x = 1226
-53   South  ``VSS``             IOPadVss      x = 1321
-54   South  ``IOVDD``           IOPadIOVdd    x = 1417
-55   South  ``IOVSS``           IOPadIOVss    x = 1512
-56   South  ``e1_rx_clk[14]``   IOPadIn       x = 1608
-57   South  ``e1_rx_data[14]``  IOPadIn       x = 1703
-58   South  ``e1_tx_data[14]``  IOPadOut16mA  x = 1798
-59   South  ``e1_rx_clk[15]``   IOPadIn       x = 1894
-60   South  ``e1_rx_data[15]``  IOPadIn       x = 1989
-61   South  ``e1_tx_data[15]``  IOPadOut16mA  x = 2084
-62   East   ``VDD``             IOPadVdd      y = 973
-63   East   ``VSS``             IOPadVss      y = 1074
-64   East   ``rst_n``           IOPadIn       y = 1175
-65   East   ``test_mode``       IOPadIn       y = 1275
-66   East   ``scan_en``         IOPadIn       y = 1376
-67   East   ``IOVDD``           IOPadIOVdd    y = 1477
-68   East   ``core_clk``        IOPadIn       y = 1577
-69   East   ``IOVSS``           IOPadIOVss    y = 1678
-70   East   ``rmii_ref_clk``    IOPadIn       y = 1779     scan_clk3
-71   East   ``rmii_crs_dv``     IOPadIn       y = 1879
-72   East   ``rmii_rxd[0]``     IOPadIn       y = 1980
-73   East   ``rmii_rxd[1]``     IOPadIn       y = 2081
-74   East   ``rmii_rx_er``      IOPadIn       y = 2181
-75   East   ``rmii_tx_en``      IOPadOut16mA  y = 2282
-76   East   ``rmii_txd[0]``     IOPadOut16mA  y = 2383
-77   East   ``rmii_txd[1]``     IOPadOut16mA  y = 2483
-78   East   ``VDD``             IOPadVdd      y = 2584
-79   East   ``VSS``             IOPadVss      y = 2685
+1    North  ``e1_rx_clk[0]``    IOPadIn       x = 2759     scan_clk0
+2    North  ``e1_rx_data[0]``   IOPadIn       x = 2627     scan in 0
+3    North  ``e1_tx_data[0]``   IOPadOut16mA  x = 2495     scan out 0
+4    North  ``e1_rx_clk[1]``    IOPadIn       x = 2364     scan_clk1
+5    North  ``e1_rx_data[1]``   IOPadIn       x = 2232     scan in 1
+6    North  ``e1_tx_data[1]``   IOPadOut16mA  x = 2100     scan out 1
+7    North  ``e1_rx_clk[2]``    IOPadIn       x = 1968     scan_clk2
+8    North  ``e1_rx_data[2]``   IOPadIn       x = 1836     scan in 2
+9    North  ``e1_tx_data[2]``   IOPadOut16mA  x = 1704     scan out 2
+10   North  ``VDD``             IOPadVdd      x = 1572
+11   North  ``VSS``             IOPadVss      x = 1441
+12   North  ``IOVDD``           IOPadIOVdd    x = 1309
+13   North  ``IOVSS``           IOPadIOVss    x = 1177
+14   North  ``e1_rx_clk[3]``    IOPadIn       x = 1045
+15   North  ``e1_rx_data[3]``   IOPadIn       x = 913      scan in 3
+16   North  ``e1_tx_data[3]``   IOPadOut16mA  x = 781      scan out 3
+17   North  ``e1_rx_clk[4]``    IOPadIn       x = 650
+18   North  ``e1_rx_data[4]``   IOPadIn       x = 518      scan in 4
+19   North  ``e1_tx_data[4]``   IOPadOut16mA  x = 386      scan out 4
+20   West   ``e1_rx_clk[5]``    IOPadIn       y = 2771
+21   West   ``e1_rx_data[5]``   IOPadIn       y = 2662     scan in 5
+22   West   ``e1_tx_data[5]``   IOPadOut16mA  y = 2553     scan out 5
+23   West   ``e1_rx_clk[6]``    IOPadIn       y = 2444
+24   West   ``e1_rx_data[6]``   IOPadIn       y = 2335     scan in 6
+25   West   ``e1_tx_data[6]``   IOPadOut16mA  y = 2226     scan out 6
+26   West   ``e1_rx_clk[7]``    IOPadIn       y = 2117
+27   West   ``e1_rx_data[7]``   IOPadIn       y = 2008     scan in 7
+28   West   ``e1_tx_data[7]``   IOPadOut16mA  y = 1899     scan out 7
+29   West   ``VDD``             IOPadVdd      y = 1790
+30   West   ``IOVDD``           IOPadIOVdd    y = 1681
+31   West   ``e1_tx_clk``       IOPadOut16mA  y = 1572
+32   West   ``IOVSS``           IOPadIOVss    y = 1464
+33   West   ``VSS``             IOPadVss      y = 1355
+34   West   ``e1_rx_clk[8]``    IOPadIn       y = 1246
+35   West   ``e1_rx_data[8]``   IOPadIn       y = 1137
+36   West   ``e1_tx_data[8]``   IOPadOut16mA  y = 1028
+37   West   ``e1_rx_clk[9]``    IOPadIn       y = 919
+38   West   ``e1_rx_data[9]``   IOPadIn       y = 810
+39   West   ``e1_tx_data[9]``   IOPadOut16mA  y = 701
+40   West   ``e1_rx_clk[10]``   IOPadIn       y = 592
+41   West   ``e1_rx_data[10]``  IOPadIn       y = 483
+42   West   ``e1_tx_data[10]``  IOPadOut16mA  y = 374
+43   South  ``e1_rx_clk[11]``   IOPadIn       x = 370
+44   South  ``e1_rx_data[11]``  IOPadIn       x = 469
+45   South  ``e1_tx_data[11]``  IOPadOut16mA  x = 568
+46   South  ``e1_rx_clk[12]``   IOPadIn       x = 667
+47   South  ``e1_rx_data[12]``  IOPadIn       x = 766
+48   South  ``e1_tx_data[12]``  IOPadOut16mA  x = 865
+49   South  ``e1_rx_clk[13]``   IOPadIn       x = 964
+50   South  ``e1_rx_data[13]``  IOPadIn       x = 1063
+51   South  ``e1_tx_data[13]``  IOPadOut16mA  x = 1162
+52   South  ``VDD``             IOPadVdd      x = 1262
+53   South  ``VSS``             IOPadVss      x = 1361
+54   South  ``IOVDD``           IOPadIOVdd    x = 1460
+55   South  ``IOVSS``           IOPadIOVss    x = 1559
+56   South  ``e1_rx_clk[14]``   IOPadIn       x = 1658
+57   South  ``e1_rx_data[14]``  IOPadIn       x = 1757
+58   South  ``e1_tx_data[14]``  IOPadOut16mA  x = 1856
+59   South  ``e1_rx_clk[15]``   IOPadIn       x = 1955
+60   South  ``e1_rx_data[15]``  IOPadIn       x = 2055
+61   South  ``e1_tx_data[15]``  IOPadOut16mA  x = 2154
+62   East   ``VDD``             IOPadVdd      y = 997
+63   East   ``VSS``             IOPadVss      y = 1102
+64   East   ``rst_n``           IOPadIn       y = 1206
+65   East   ``test_mode``       IOPadIn       y = 1311
+66   East   ``scan_en``         IOPadIn       y = 1415
+67   East   ``IOVDD``           IOPadIOVdd    y = 1519
+68   East   ``core_clk``        IOPadIn       y = 1624
+69   East   ``IOVSS``           IOPadIOVss    y = 1728
+70   East   ``rmii_ref_clk``    IOPadIn       y = 1833     scan_clk3
+71   East   ``rmii_crs_dv``     IOPadIn       y = 1937
+72   East   ``rmii_rxd[0]``     IOPadIn       y = 2042
+73   East   ``rmii_rxd[1]``     IOPadIn       y = 2146
+74   East   ``rmii_rx_er``      IOPadIn       y = 2251
+75   East   ``rmii_tx_en``      IOPadOut16mA  y = 2355
+76   East   ``rmii_txd[0]``     IOPadOut16mA  y = 2459
+77   East   ``rmii_txd[1]``     IOPadOut16mA  y = 2564
+78   East   ``VDD``             IOPadVdd      y = 2668
+79   East   ``VSS``             IOPadVss      y = 2773
 ===  =====  ==================  ============  ===========  ==========
 
 Clocks
@@ -184,7 +183,7 @@ clocks are stopped. Eight chains in four clock groups shift at 25 MHz:
      - ``e1_rx_clk[1]``
      - 10 ns
      - 3, 4
-     - 2,898, 2,898
+     - 2,906, 2,906
    * - 2
      - ``e1_rx_clk[2]``
      - 20 ns
@@ -196,9 +195,8 @@ clocks are stopped. Eight chains in four clock groups shift at 25 MHz:
      - 7
      - 290
 
-The chain lengths are those of the latest netlist and can change until RTL
-freeze. Chain k shifts in on ``e1_rx_data[k]`` and out on ``e1_tx_data[k]``,
-with ``scan_en`` high. Capture holds ``scan_en`` low and pulses each group clock
+The chain lengths are those of the RTL freeze netlist. Chain k shifts in on
+``e1_rx_data[k]`` and out on ``e1_tx_data[k]``, with ``scan_en`` high. Capture holds ``scan_en`` low and pulses each group clock
 once in the same order. The constraints give the tester 10 ns for every scan
 input and output against its group's clock. The staggered edges spread the
 supply current of the shift, and the static IR drop is checked for each group
@@ -271,31 +269,27 @@ Hand-off views
 
 ``make place`` runs synthesis, the floorplan with pads, keep-out, SRAMs, scan
 flops and power grid, global placement with chain stitching, and detailed
-placement. ``make ci`` runs the functional checks, the flow through global
-placement, the floorplan check, equivalence and the early sign-off. The clock
-tree, routing, the views above and the target that writes them are not yet in
-the Makefile, so ``make signoff``, which rebuilds every stage from a clean
-checkout and runs the sign-off, cannot run yet. The tools that each step uses
-are listed in the tools folder.
+placement. ``make final`` adds the clock trees, global and detailed routing
+with a repair round on the extracted wires, fill, the seal ring and the GDS.
+``make ci`` runs the functional checks, the flow through global placement, the
+floorplan check, equivalence, the early sign-off, the scan flush and the reset
+check. ``make signoff`` rebuilds every stage from a clean checkout and runs the
+sign-off and the project's own checks. Of the hand-off views, the GDS, the DEF,
+the netlist and the constraints are written; LEF, Liberty and SPEF views of
+the chip are not yet. The tools that each step uses are listed in the tools
+folder.
 
 Not signed off
 --------------
 
-Nothing is signed off yet. The layout flow is written through placement. The
-following are known already:
+Nothing is signed off yet. The following are known already:
 
-* The die and the pad positions above are sized from the first synthesis
-  (71,614 cells). The RTL now synthesizes to 76,036 cells, and the die is
-  sized again from the placed area at RTL freeze.
-* The testbench misses the sign-off's 40 s budget: its eleven runs take 621 s
-  for 35.8 ms of chip time. Three runs fail: ``registers`` on one length error
-  counted on each of two links that it enables for traffic, and ``resets``
-  and ``domains`` on a 129-byte host packet that leaves as one fragment of
-  its first 4 bytes. The causes are not yet settled.
-* The clock tree, routing, the hand-off views and the target that writes them
-  are not yet in the Makefile, so ``make signoff`` cannot run.
-* The static IR drop needs the feed points of the five core pad pairs in the
-  sign-off configuration, which are added once the pad ring is placed.
+* The die and the pad positions above are sized from the RTL freeze netlist
+  (76,723 cells), and the layout of that netlist on this die is not yet
+  complete.
+* The testbench misses the sign-off's 40 s budget: its eleven runs take about
+  590 s for 36 ms of chip time. All eleven pass on the RTL freeze.
+* LEF, Liberty and SPEF views of the chip are not yet written.
 * The receive pool absorbs 2 ms of differential delay at 256-byte fragments
   for packets of up to 766 bytes. With 1,500-byte packets it loses frames
   when the far end starts the late link's fragment first in every round,

@@ -9,9 +9,10 @@ bundle's VLAN. Tagged frames from Ethernet are cut into fragments and spread
 over the member links of their bundle. A host on the Ethernet side sets the
 chip up and runs PPP negotiation through frames of EtherType ``0x88B5``. The
 chip is one flat level in IHP SG13G2 with ten SRAMs, and it runs from a
-116.736 MHz core clock, 57 times the E1 bit rate. With a resequencer window of
-64 the RTL of commit ``2f0d120`` synthesizes to 76,036 cells, of which 17,562
-are registers.
+116.736 MHz core clock, 57 times the E1 bit rate. The RTL is frozen at commit
+``4eebcbf``, where all eleven testbench runs pass with 98.49% line and 97.57%
+branch coverage. With a resequencer window of 64 it synthesizes to 76,723
+cells, of which 17,791 are registers.
 
 What you can see at the pins, the registers and the counters is specified in
 *Ruidoso-IWF interface*, and a testbench is written from that document. This
@@ -298,24 +299,24 @@ The first synthesis of the complete RTL (commit ``c3104aa``, ``WINDOW`` 64,
 slow corner, every register kept) decided the window size. Its run record,
 *First synthesis and the choice of WINDOW*, has the details. The RTL has since
 grown with the fixes that the testbench, the models and the reviews called
-for, and the second column gives a synthesis of the RTL at commit
-``2f0d120``.
+for, and the second column gives the synthesis of the RTL freeze, commit
+``4eebcbf``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - First synthesis, ``c3104aa``
-     - ``2f0d120``
+     - RTL freeze, ``4eebcbf``
    * - Cells, with 79 pads and 10 SRAMs
      - 71,614
-     - 76,036
+     - 76,723
    * - Registers
      - 16,794
-     - 17,562
+     - 17,791
    * - Standard cell area
      - 1,326,542 µm²
-     - 1,393,746 µm²
+     - 1,408,864 µm²
    * - SRAM area
      - 1,435,571 µm²
      - 1,435,571 µm²
@@ -348,11 +349,12 @@ The resequencer is the largest unit. Its windows alone are
 8 × 64 slots of a valid bit and a 9-bit head block, 5,120 flops, and its
 status registers, ahead flags and bundle state add the rest. The first
 synthesis was about 2.2 times the estimate of 32,000 cells that the plan
-started from, and the RTL of ``2f0d120`` is 2.4 times it. A window of 32 would
+started from, and the RTL freeze is 2.4 times it. A window of 32 would
 bring it nearer that estimate, but it cannot absorb 2 ms, as the Resequencer
 window section below shows, and 128 would double the window flops.
-``WINDOW`` therefore stays 64. The trial die is sized from the first
-synthesis, as the Floorplan section describes.
+``WINDOW`` therefore stays 64. The trial die was sized from the first
+synthesis and the final die from the RTL freeze, as the Floorplan section
+describes.
 
 Pool
 ~~~~
@@ -1004,8 +1006,8 @@ Die and core
 
 The die is square, and its core is sized for 53% utilization, counted as
 standard cells and macros over the core area with the keep-out included. The
-trial floorplan is sized from the first synthesis of the complete RTL, and the
-die is derived again in the same way from the placed area at RTL freeze.
+die is sized from the global placement of the RTL freeze netlist, which holds
+the scan flops and the tie cells but no clock tree or hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -1013,33 +1015,34 @@ die is derived again in the same way from the placed area at RTL freeze.
 
    * - Item
      - Area or length
-   * - Standard cells in the netlist
-     - 1,326,542 µm²
-   * - Swap of 16,794 flops to scan flops, 14.515 µm² each
-     - 243,768 µm²
+   * - Standard cells in the global placement
+     - 1,800,001 µm²
    * - Nine 2P macros (685.49 × 219.77 µm) and one 1P macro
        (416.64 × 191.34 µm)
      - 1,435,571 µm²
    * - Total
-     - 3,005,881 µm²
-   * - Core at 53%: 3,005,881 / 0.53 = 5.67 mm²
-     - 2,381 µm square
+     - 3,235,572 µm²
+   * - Core at 53%: 3,235,572 / 0.53 = 6.10 mm²
+     - 2,471 µm square
    * - Each side: 70 µm seal ring offset, 70 µm bond pad, 180 µm pad cell,
        17 µm core ring (4.5 µm offset, two 5 µm rings 2 µm apart)
      - 337 µm
-   * - Die: 2,381 + 2 × 337
-     - 3,055 µm square
+   * - Die: 2,471 + 2 × 337
+     - 3,145 µm square, 9,891,025 µm²
 
 The estimate that the plan began with, 0.8 mm² of cells for about 32,000
-cells, gave a die of 2.73 mm. The first synthesis has about 1.7 times that
-cell area, so the die grows to 3.055 mm. Clock tree buffers, hold buffers and
-repair are not in this netlist, and the RTL has grown since to 76,036 cells,
-so the trial floorplan's utilization lies above 53% until the die is derived
-again at RTL freeze. The run record *Placement of the trial netlist* takes the
-first netlist through placement on this die.
+cells, gave a die of 2.73 mm. The trial floorplan was sized in the same way
+from the first synthesis of the complete RTL, before placement. Its
+1,326,542 µm² of cells, 243,768 µm² more for the swap of 16,794 flops to scan
+flops at 14.515 µm² each, and the SRAMs came to 3,005,881 µm², which gave a
+core of 2,381 µm and a die of 3,055 µm. The run record *Placement of the trial
+netlist* takes the first netlist through placement on that die. On the trial
+die the freeze netlist's global placement reaches 57.17%, and global routing
+there runs short of tracks, as the run record *First routes of the full
+design* shows.
 
-Between the corner cells each side has 3,055 − 2 × (140 + 180) = 2,415 µm of
-pad row, room for 30 pad cells of 80 µm. The west side, the fullest, needs 23.
+Between the corner cells each side has 3,145 − 2 × (140 + 180) = 2,505 µm of
+pad row, room for 31 pad cells of 80 µm. The west side, the fullest, needs 23.
 
 Pads
 ~~~~
@@ -1091,15 +1094,16 @@ pad slots in front of it stay free for the process monitor's own pads.
 
 Supply pads sit on every side because thirty supply and signal pads on the east
 side alone would need 2,400 µm of pad row, and the east row between the
-keep-out and the north-east corner is 1,812 µm long. The pitch is 127.1 µm on
-the north side, 105.0 µm on the west, 95.4 µm on the south and 100.7 µm on the
+keep-out and the north-east corner is 1,880 µm long. The pitch is 131.8 µm on
+the north side, 108.9 µm on the west, 99.1 µm on the south and 104.4 µm on the
 east.
 
 Keep-out
 ~~~~~~~~
 
 The process monitor's keep-out takes 6% of the core at its south-east corner,
-a square of √0.06 × 2,381 = 583 µm, rounded up to 155 rows (585.9 µm). It
+a square of √0.06 × 2,471 ≈ 605 µm. On the core as cut into rows
+(2,470.6 × 2,464.6 µm) this is 604.4 µm, rounded up to 160 rows (604.8 µm). It
 holds no cells and a routing blockage on Metal1 to Metal5, and the core grid
 crosses it.
 
@@ -1110,8 +1114,8 @@ All ten SRAMs form one block in the centre and west of the core, north of the
 keep-out, in two columns of five rows. Every pin of these macros lies on one
 long edge, so rows are turned in pairs to face each other across a 100 µm
 channel, back to back rows are 40 µm apart, and the top row faces the north
-band. The columns are 40 µm apart, and no cell comes within 30 µm of a
-macro.
+band. The columns are 140 µm apart to leave room for the wires that cross the
+block, and no cell comes within 30 µm of a macro.
 
 .. list-table::
    :header-rows: 1
@@ -1141,11 +1145,13 @@ macro.
      - Pool bank 5
      - north
 
-The block starts on the first cell row above the keep-out and is
-5 × 219.77 + 2 × 100 + 2 × 40 = 1,379 µm tall. In the 2,381 µm core that
-leaves a south band of 586 µm, the keep-out's height, and a north band of
-about 415 µm. The east column is 450 µm wide, so the west column starts
-2,381 − 450 − 2 × 685.49 − 40 = 520 µm from the west core edge.
+The block starts on the first cell row at least 150 µm above the keep-out,
+which leaves a passage for the wires that reach the east column. It is
+5 × 219.77 + 2 × 100 + 2 × 40 = 1,379 µm tall, 1,384 µm on the row grid. In the
+freeze core that leaves a south band of 756 µm and a north band of 325 µm. The
+east column is 450 µm wide, so the west column starts
+2,470.6 − 450 − 2 × 685.49 − 140 = 510 µm from the west core edge, 509.3 µm
+on the site grid.
 The channels hold the pool writer, the staging and queue logic and the read
 data flops.
 
