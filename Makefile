@@ -25,7 +25,6 @@ STAMP_DIR := $(OUT_DIR)/stamps
 stamp = $(STAMP_DIR)/$(1).sha256
 STAMP_rtl := design.json $(RTL_FILES)
 STAMP_constraints := $(SDC) $(MODE_SDC)
-STAMP_flow := $(sort $(wildcard flow/*.tcl)) tools/synth.tcl tools/flow.mk
 STAMP_signoff := $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml
 
 $(STAMP_DIR)/%.sha256: FORCE
