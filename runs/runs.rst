@@ -1,0 +1,155 @@
+Runs
+====
+
+One row per run that reached a stage. Setup figures are at the slow corner in ``func``, with 5%
+derate and 0.257 ns uncertainty, ideal clocks and placement parasitics unless the stage is later.
+Hold is the ideal-clock figure before any hold repair, which follows the clock trees. Area is
+standard cells and SRAMs in the core. RTL names the commit, or the time of the
+uncommitted working tree that the run synthesized, on 2026-12-20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Cells
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (µm²)
+     - Record
+   * - ``synth-1``
+     - ``c3104aa``
+     - 71,614
+     - synthesis
+     - −1.459
+     - −169.36
+     - n/a
+     - n/a
+     - n/a
+     - 3,899,713 with pads
+     - First synthesis and the choice of WINDOW
+   * - ``F0``
+     - ``68e4b15``
+     - 71,614
+     - global placement, failed
+     - n/a
+     - n/a
+     - n/a
+     - 0.096
+     - n/a
+     - n/a
+     - Placement of the trial netlist
+   * - ``F1``
+     - ``68e4b15``
+     - 71,614
+     - placement
+     - +0.236
+     - 0
+     - −0.417
+     - 0.096
+     - n/a
+     - 3,104,313
+     - Placement of the trial netlist
+   * - ``F2``
+     - ``68e4b15``
+     - 71,614
+     - placement
+     - +0.641
+     - 0
+     - −0.430
+     - 0.096
+     - n/a
+     - 3,107,367
+     - Placement of the trial netlist
+   * - ``F3``
+     - tree of 18:32
+     - 73,563
+     - placement
+     - +0.358
+     - 0
+     - −0.427
+     - 0.096
+     - n/a
+     - 3,148,250
+     - Placement of the trial netlist
+   * - ``F4``
+     - tree of 18:47
+     - 87,943
+     - placement
+     - +1.001
+     - 0
+     - −0.411
+     - 0.097
+     - n/a
+     - 3,257,751
+     - Placement of the trial netlist
+   * - ``F5``
+     - tree of 18:53
+     - 87,943
+     - detailed route
+     - +0.79 extracted
+     - 0
+     - −0.58
+     - 7,541
+     - 0
+     - 3,363,302
+     - First routes of the full design
+   * - ``F6``
+     - tree of 20:11
+     - n/a
+     - global route, failed
+     - +0.04 after trees
+     - n/a
+     - +0.09
+     - 12,533
+     - n/a
+     - n/a
+     - First routes of the full design
+   * - ``F7``
+     - tree of 20:11
+     - n/a
+     - global route
+     - +0.10
+     - 0
+     - +0.10
+     - 2,767
+     - n/a
+     - n/a
+     - First routes of the full design
+   * - ``F8``
+     - tree of 20:28
+     - 76,633
+     - GDS
+     - +0.91 extracted; sign-off −1.047
+     - 0
+     - −0.54
+     - 2,208
+     - 0
+     - 3,310,236
+     - First routes of the full design
+   * - ``F10``
+     - tree of 21:06
+     - 76,633
+     - GDS
+     - −0.048 extracted; sign-off −0.601
+     - sign-off −12.44
+     - +0.097; sign-off −0.031 in test modes
+     - 2,208
+     - 0
+     - 3,309,395
+     - First routes of the full design
+   * - ``freeze-1``
+     - ``3fe010c`` (RTL ``4eebcbf``)
+     - 76,723
+     - GDS
+     - +0.530 placed; +0.504 extracted
+     - 0
+     - +0.102 extracted
+     - 771
+     - 0
+     - 3,323,683
+     - RTL freeze and the layout on its outline
