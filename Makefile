@@ -43,7 +43,7 @@ include tools/equivalence.mk
 include scripts/checks.mk
 
 # Function checks
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: function
 function:
