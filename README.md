@@ -12,7 +12,7 @@ is one flat level, `ruidoso`, in IHP SG13G2 with 79 pads and ten 512x32 SRAMs, c
 This repository holds the RTL, the testbench and reference model, the protocol models, the
 constraints of the three modes, the layout flow from synthesis to GDS, the sign-off configuration,
 the documents and the run records. **The design is not signed off.** The figures below come from
-commit `FIGURES_COMMIT`, and each names the run that made it.
+commit `3fe010c` (RTL `4eebcbf`), and each names the run that made it.
 
 ## Targets and results
 
@@ -29,12 +29,12 @@ commit `FIGURES_COMMIT`, and each names the run that made it.
 | Clock skew per domain and scan group | 0.6 ns | 0.53 ns slow, 0.26 ns fast (`core_clk`); at most 0.43 ns per scan group | `freeze-1` clock check |
 | Hold buffers | under 8% of cell area | 0.21% | `freeze-1` hold buffer check |
 | Static IR drop, each shift group alone | 2% per rail at 1.25 times | at most 0.59% (group 1) | `freeze-1` shift IR check |
-| Static IR drop, full load | 1.6% at the workload's power | IR_FULL | `freeze-1` sign-off |
-| DRC and LVS | clean, no waiver | DRC_LVS | `freeze-1` sign-off |
+| Static IR drop, full load | 1.6% at the workload's power | not judged yet: the `freeze-1` sign-off run had not reached it at this commit | `freeze-1` sign-off |
+| DRC and LVS | clean, no waiver | not judged yet: the `freeze-1` sign-off run had not reached them at this commit | `freeze-1` sign-off |
 | Router markers and antennas | none | 0 and 0 | `freeze-1` routing |
 | Testbench | at most 12 runs, 40 s together | 11 runs pass, 587 s together | sign-off bench check |
 | Coverage | 90% of lines and branches | 98.49% and 97.57% | `freeze-1` sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control logic | MUTANTS | sign-off mutants check |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30 (83.3%); the control draw passes | sign-off mutants check |
 | Equivalence, crossings, structure | pass | pass | `freeze-1` sign-off, `make ci` |
 
 ## Closed and open
@@ -60,7 +60,8 @@ Open (each with its figure in `signoff/pending` or above):
 - 2 ms of differential delay with 256-byte fragments and 1,500-byte packets needs 407 pool
   blocks in the worst alignment, against 384 (see the review table).
 - LEF, Liberty and SPEF hand-off views are not yet written.
-- WHOLE_RUN_NOTE
+- The `freeze-1` sign-off run leaves out gatesim and mutants (run separately above), and its
+  routing, power, IR, DRC, LVS, RTL and clock checks had not ended at this commit.
 
 ## Using the repository
 
