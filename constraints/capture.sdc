@@ -35,14 +35,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan data by chain group
+# The tester's budgets count from each scan clock's edge at its pad, not from the tree's arrival.
 foreach {clock chains} {scan_clk0 {0 1 2} scan_clk1 {3 4} scan_clk2 {5 6} scan_clk3 {7}} {
     foreach chain $chains {
         set scan_in [get_ports "e1_rx_data\[$chain\]"]
-        set_input_delay {*}[at_mean_arrival $clock] -min 0.0 $scan_in
-        set_input_delay {*}[at_mean_arrival $clock] -max 10.0 $scan_in
+        set_input_delay -clock $clock -min 0.0 $scan_in
+        set_input_delay -clock $clock -max 10.0 $scan_in
         set scan_out [get_ports "e1_tx_data\[$chain\]"]
-        set_output_delay {*}[at_mean_arrival $clock] -min 0.0 $scan_out
-        set_output_delay {*}[at_mean_arrival $clock] -max 10.0 $scan_out
+        set_output_delay -clock $clock -min 0.0 $scan_out
+        set_output_delay -clock $clock -max 10.0 $scan_out
     }
 }
 
@@ -54,29 +55,28 @@ for {set link 3} {$link < 16} {incr link} {
 for {set link 8} {$link < 16} {incr link} {
     lappend e1_rx_inputs "e1_rx_data\[$link\]"
 }
-set_input_delay {*}[at_mean_arrival scan_clk1] -min 0.0 [get_ports $e1_rx_inputs]
-set_input_delay {*}[at_mean_arrival scan_clk1] -max 10.0 [get_ports $e1_rx_inputs]
+set_input_delay -clock scan_clk1 -min 0.0 [get_ports $e1_rx_inputs]
+set_input_delay -clock scan_clk1 -max 10.0 [get_ports $e1_rx_inputs]
 
 # E1 transmit pins of group 2
 set e1_tx_outputs {e1_tx_clk}
 for {set link 8} {$link < 16} {incr link} {
     lappend e1_tx_outputs "e1_tx_data\[$link\]"
 }
-set_output_delay {*}[at_mean_arrival scan_clk2] -min 0.0 [get_ports $e1_tx_outputs]
-set_output_delay {*}[at_mean_arrival scan_clk2] -max 10.0 [get_ports $e1_tx_outputs]
+set_output_delay -clock scan_clk2 -min 0.0 [get_ports $e1_tx_outputs]
+set_output_delay -clock scan_clk2 -max 10.0 [get_ports $e1_tx_outputs]
 
 # RMII pins of group 3
 set rmii_inputs [get_ports {rmii_crs_dv rmii_rx_er rmii_rxd[*]}]
-set_input_delay {*}[at_mean_arrival scan_clk3] -min 0.0 $rmii_inputs
-set_input_delay {*}[at_mean_arrival scan_clk3] -max 10.0 $rmii_inputs
+set_input_delay -clock scan_clk3 -min 0.0 $rmii_inputs
+set_input_delay -clock scan_clk3 -max 10.0 $rmii_inputs
 set rmii_outputs [get_ports {rmii_tx_en rmii_txd[*]}]
-set_output_delay {*}[at_mean_arrival scan_clk3] -min 0.0 $rmii_outputs
-set_output_delay {*}[at_mean_arrival scan_clk3] -max 10.0 $rmii_outputs
+set_output_delay -clock scan_clk3 -min 0.0 $rmii_outputs
+set_output_delay -clock scan_clk3 -max 10.0 $rmii_outputs
 
 # Reset
 # In test mode rst_n bypasses the synchronizers and reaches every flop of all four groups. The tester
-# moves it only while the scan clocks are stopped, within its 10 ns input window, so bound it by that
-# window and drop removal.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 10.0
+# moves it only while the scan clocks are stopped, so bound it as in functional mode and drop removal.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 8.566
 # No removal check, because no scan clock runs while rst_n changes.
 set_false_path -hold -from [get_ports rst_n]

@@ -35,14 +35,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # RMII receive
+# The board's budgets count from the reference clock's edge at its pad, not from the tree's arrival.
 set rmii_inputs [get_ports {rmii_crs_dv rmii_rx_er rmii_rxd[*]}]
-set_input_delay {*}[at_mean_arrival rmii_clk] -min 2.0 $rmii_inputs
-set_input_delay {*}[at_mean_arrival rmii_clk] -max 10.0 $rmii_inputs
+set_input_delay -clock rmii_clk -min 2.0 $rmii_inputs
+set_input_delay -clock rmii_clk -max 10.0 $rmii_inputs
 
 # RMII transmit
 set rmii_outputs [get_ports {rmii_tx_en rmii_txd[*]}]
-set_output_delay {*}[at_mean_arrival rmii_clk] -min -2.0 $rmii_outputs
-set_output_delay {*}[at_mean_arrival rmii_clk] -max 8.0 $rmii_outputs
+set_output_delay -clock rmii_clk -min -2.0 $rmii_outputs
+set_output_delay -clock rmii_clk -max 8.0 $rmii_outputs
 
 # E1 transmit
 set e1_tx_outputs [get_ports {e1_tx_data[*]}]
