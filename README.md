@@ -31,11 +31,12 @@ commit `3fe010c` (RTL `4eebcbf`), and each names the run that made it.
 | Static IR drop, each shift group alone | 2% per rail at 1.25 times | at most 0.59% (group 1) | `freeze-1` shift IR check |
 | Static IR drop, full load | 1.6% at the workload's power | not judged yet: the `freeze-1` sign-off run had not reached it at this commit | `freeze-1` sign-off |
 | DRC and LVS | clean, no waiver | not judged yet: the `freeze-1` sign-off run had not reached them at this commit | `freeze-1` sign-off |
-| Router markers and antennas | none | 0 and 0 | `freeze-1` routing |
+| Router markers and antennas | none | 0 and 0 | `freeze-1` routing and sign-off |
 | Testbench | at most 12 runs, 40 s together | 11 runs pass, 587 s together | sign-off bench check |
 | Coverage | 90% of lines and branches | 98.49% and 97.57% | `freeze-1` sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30 (83.3%); the control draw passes | sign-off mutants check |
-| Equivalence, crossings, structure | pass | pass | `freeze-1` sign-off, `make ci` |
+| Equivalence, crossings, structure, antennas, grid, power | pass | pass | `freeze-1` sign-off |
+| Port budgets (RMII, tester pins) | as locked | failed: counted from the register arrival; constraints corrected after the run, not yet re-timed | `freeze-1` sign-off |
 
 ## Closed and open
 
@@ -60,8 +61,15 @@ Open (each with its figure in `signoff/pending` or above):
 - 2 ms of differential delay with 256-byte fragments and 1,500-byte packets needs 407 pool
   blocks in the worst alignment, against 384 (see the review table).
 - LEF, Liberty and SPEF hand-off views are not yet written.
-- The `freeze-1` sign-off run leaves out gatesim and mutants (run separately above), and its
-  routing, power, IR, DRC, LVS, RTL and clock checks had not ended at this commit.
+- The `freeze-1` sign-off run left out gatesim (bench time) and mutants (run separately). At
+  this commit its IR, DRC, LVS and RTL checks had not ended. Its port budget failures were
+  corrected in the constraints after the run, and the layout has not been timed with them. The
+  routing check reads the 61 port nets as above Metal5 at their bond pads, which stands as a
+  tool item in `signoff/pending`.
+- The flow times the functional mode only, so the test-mode reset and the tester inputs get no
+  repair.
+- `make ci` now includes the mutants and takes well over its 20-minute aim; its last complete
+  run was at commit `15fd94d` (971 s without mutants, 8 of 9 steps passing).
 
 ## Using the repository
 
