@@ -37,7 +37,8 @@ sdc             fail      RMII and tester pin delays counted from the mean regis
                           arrival, and the test-mode reset bound at 10 ns
 routing         fail      61 port nets read as above Metal5 at their bond pads
 ir              pass      0.52% on VDD, 0.48% on VSS at the workload's power
-drc, lvs        running   not ended at this record
+lvs             pass      25 of 25 items
+drc             running   not ended at this record
 rtl, goals      running   not ended at this record
 ==============  ========  ===========================================================
 

@@ -30,7 +30,7 @@ commit `3fe010c` (RTL `4eebcbf`), and each names the run that made it.
 | Hold buffers | under 8% of cell area | 0.21% | `freeze-1` hold buffer check |
 | Static IR drop, each shift group alone | 2% per rail at 1.25 times | at most 0.59% (group 1) | `freeze-1` shift IR check |
 | Static IR drop, full load | 1.6% at the workload's power | 0.52% on VDD, 0.48% on VSS | `freeze-1` sign-off |
-| DRC and LVS | clean, no waiver | not judged yet: the `freeze-1` sign-off run had not reached them at this commit | `freeze-1` sign-off |
+| DRC and LVS | clean, no waiver | LVS passes (25 of 25 items); DRC not ended at this commit | `freeze-1` sign-off |
 | Router markers and antennas | none | 0 and 0 | `freeze-1` routing and sign-off |
 | Testbench | at most 12 runs, 40 s together | 11 runs pass, 587 s together | sign-off bench check |
 | Coverage | 90% of lines and branches | 98.49% and 97.57% | `freeze-1` sign-off |
@@ -62,15 +62,16 @@ Open (each with its figure in `signoff/pending` or above):
   blocks in the worst alignment, against 384 (see the review table).
 - LEF, Liberty and SPEF hand-off views are not yet written.
 - The `freeze-1` sign-off run left out gatesim (bench time) and mutants (run separately). At
-  this commit its DRC, LVS and RTL checks had not ended. Its port budget failures were
+  this commit its DRC and RTL checks had not ended. Its port budget failures were
   corrected in the constraints after the run; the early sign-off passes with them, and the
   layout has not been timed with them. The
   routing check reads the 61 port nets as above Metal5 at their bond pads, which stands as a
   tool item in `signoff/pending`.
 - The flow times the functional mode only, so the test-mode reset and the tester inputs get no
   repair.
-- `make ci` now includes the mutants and takes well over its 20-minute aim; its last complete
-  run was at commit `15fd94d` (971 s without mutants, 8 of 9 steps passing).
+- `make ci` now includes the mutants and takes well over its 20-minute aim. Without the mutants,
+  all eight steps passed on a clean clone of commit `dcba689` in about 18 minutes; the mutants
+  alone take 58 minutes on six threads.
 
 ## Using the repository
 
