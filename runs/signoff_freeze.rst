@@ -39,7 +39,9 @@ routing         fail      61 port nets read as above Metal5 at their bond pads
 ir              pass      0.52% on VDD, 0.48% on VSS at the workload's power
 lvs             pass      25 of 25 items
 drc             running   not ended at this record
-rtl, goals      running   not ended at this record
+rtl             fail      1,579 registers on each side unpaired by name, first the
+                          configuration registers; 11,124 next states then differ
+goals           running   not ended at this record
 ==============  ========  ===========================================================
 
 Excerpts

@@ -36,6 +36,7 @@ commit `3fe010c` (RTL `4eebcbf`), and each names the run that made it.
 | Coverage | 90% of lines and branches | 98.49% and 97.57% | `freeze-1` sign-off |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30 (83.3%); the control draw passes | sign-off mutants check |
 | Equivalence, crossings, structure, antennas, grid, power | pass | pass | `freeze-1` sign-off |
+| RTL against the final netlist | pass | fails: 1,579 registers unpaired by name (configuration registers), so 11,124 next states differ; the equivalence proof passes | `freeze-1` sign-off |
 | Port budgets (RMII, tester pins) | as locked | failed: counted from the register arrival; constraints corrected after the run, not yet re-timed | `freeze-1` sign-off |
 
 ## Closed and open
@@ -62,7 +63,7 @@ Open (each with its figure in `signoff/pending` or above):
   blocks in the worst alignment, against 384 (see the review table).
 - LEF, Liberty and SPEF hand-off views are not yet written.
 - The `freeze-1` sign-off run left out gatesim (bench time) and mutants (run separately). At
-  this commit its DRC and RTL checks had not ended. Its port budget failures were
+  this commit its DRC check had not ended after more than two hours. Its port budget failures were
   corrected in the constraints after the run; the early sign-off passes with them, and the
   layout has not been timed with them. The
   routing check reads the 61 port nets as above Metal5 at their bond pads, which stands as a
