@@ -26,8 +26,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Design
+# Name the bits of unpacked arrays as the RTL check's reader does, by memory
+# row and bit or counted over the whole array, so that every register pairs
 puts "synthesis: reading [llength $::env(RTL_FILES)] files, top $::env(TOP)"
-read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
+read_rtl -arrays bits -top $::env(TOP) {*}$::env(RTL_FILES)
 link_design $::env(TOP)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
