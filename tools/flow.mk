@@ -69,7 +69,7 @@ $(OUT_DIR)/route.def: $(OUT_DIR)/route_global.def flow/route.tcl
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(call FLOW_LOG,route)
 
 # Metal fill, final database, DEF, netlist and parasitics
-$(OUT_DIR)/final.def $(OUT_DIR)/final.odb $(OUT_DIR)/final.v &: $(OUT_DIR)/route.def flow/final.tcl
+$(OUT_DIR)/final.def $(OUT_DIR)/final.odb $(OUT_DIR)/final.v $(OUT_DIR)/final.spef &: $(OUT_DIR)/route.def flow/final.tcl
 	@echo "final: $(TOP)"
 	$(LAYOUT) flow/final.tcl 2>&1 | tee $(call FLOW_LOG,final)
 
@@ -114,6 +114,54 @@ $(ROUTED_PICTURE): $(OUT_DIR)/final.def flow/picture.tcl
 # Routed layout, GDS and picture
 .PHONY: final
 final: $(OUT_DIR)/final.gds $(ROUTED_PICTURE)
+
+# Hand-off views: the die's abstract, and a timing model of each locked corner,
+# each corner in a session of its own. VIEWS_SPEF_<corner> can name that
+# corner's own parasitics.
+VIEWS_DIR := $(OUT_DIR)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_SDC ?= constraints/func.sdc
+VIEWS_SPEF ?= $(OUT_DIR)/final.spef
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(TOP).lef: $(OUT_DIR)/final.odb flow/views.tcl
+	@echo "views: abstract of $(TOP)"
+	VIEW=abstract $(LAYOUT) flow/views.tcl 2>&1 | tee $(call FLOW_LOG,views_abstract)
+	@test -s $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(OUT_DIR)/final.v $(OUT_DIR)/final.spef $(VIEWS_SDC) flow/views.tcl
+	@echo "views: timing model of $(TOP) at $*"
+	VIEW=$* VIEWS_SDC=$(VIEWS_SDC) VIEWS_SPEF=$(or $(VIEWS_SPEF_$*),$(VIEWS_SPEF)) \
+	  $(LAYOUT) flow/views.tcl 2>&1 | tee $(call FLOW_LOG,views_$*)
+	@test -s $@
+
+# Compare each timing model, on a board netlist, with the routed netlist at its corner
+.PHONY: check_views
+check_views: $(VIEW_FILES) scripts/check_views.tcl
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    spef_variable=VIEWS_SPEF_$$corner; \
+	    export VIEWS_CORNER=$$corner VIEWS_SPEF=$${!spef_variable:-$(VIEWS_SPEF)}; \
+	    { CHECK_DESIGN=flat $(LAYOUT) scripts/check_views.tcl > $(VIEWS_DIR)/check_$${corner}_flat.log 2>&1 && \
+	      CHECK_DESIGN=view $(LAYOUT) scripts/check_views.tcl 2>&1 | tee $(VIEWS_DIR)/check_$$corner.log; } || \
+	    { echo "check_views: $$corner failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# The view check must fail on the fast corner's model read as the slow one
+.PHONY: check_views_selftest
+check_views_selftest: $(VIEW_FILES) scripts/check_views.tcl
+	@export VIEWS_CORNER=slow_1p08V_125C VIEWS_SPEF=$(VIEWS_SPEF); \
+	CHECK_DESIGN=flat $(LAYOUT) scripts/check_views.tcl > $(VIEWS_DIR)/selftest_flat.log 2>&1; \
+	VIEWS_MODEL=$(VIEWS_DIR)/$(TOP)_fast_1p32V_m40C.lib CHECK_DESIGN=view $(LAYOUT) scripts/check_views.tcl \
+	    > $(VIEWS_DIR)/selftest.log 2>&1 || true; \
+	if grep -q 'check_views: slow_1p08V_125C FAIL' $(VIEWS_DIR)/selftest.log && \
+	    grep -Eq ' over$$' $(VIEWS_DIR)/selftest.log && ! grep -Eq ' missing$$' $(VIEWS_DIR)/selftest.log; then \
+	  echo "check_views_selftest: the wrong corner's model fails, as it must"; \
+	else echo "check_views_selftest: the wrong corner's model did not fail on its figures"; exit 1; fi
 
 # Floorplan and scan targets on the placed design
 .PHONY: check_floorplan check-floorplan
