@@ -241,43 +241,185 @@ die. Every timing exception in the files carries its reason.
 Hand-off views
 --------------
 
+The die is handed to chip integration as one block. ``make final`` writes the
+routed layout, and ``make views`` then writes its abstract and one timing model
+for each locked corner into ``build/ruidoso/views``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 12 40 48
 
    * - View
+     - File
      - Contents
-     - State
    * - GDS
+     - ``build/ruidoso/final.gds``
      - The whole die with pad ring, seal ring and fill
-     - Named in the sign-off configuration, not built yet
    * - LEF
-     - Outline, pads and blockages of the die
-     - Not built yet
+     - ``build/ruidoso/views/ruidoso.lef``
+     - The die outline (3,145 um square), one pin on each bond pad and
+       obstructions over the die
    * - Liberty
-     - Pin timing at the slow, typical and fast corners
-     - Not built yet
+     - ``build/ruidoso/views/ruidoso_CORNER.lib``
+     - Pin timing of the routed die at one corner, listed below
    * - Netlist
-     - Gate-level Verilog with stitched scan chains
-     - Written by ``make place`` after detailed placement
+     - ``build/ruidoso/final.v``
+     - Routed gate-level Verilog with stitched scan chains, without fillers
    * - SPEF
-     - Extracted parasitics at each corner
-     - Not built yet
+     - ``build/ruidoso/final.spef``
+     - Parasitics of the routed wires at the kit's nominal RC rules
    * - SDC
+     - ``constraints/func.sdc``, ``capture.sdc``, ``shift.sdc``
      - The three mode files above
-     - In the repository
+
+Abstract
+~~~~~~~~
+
+The LEF holds one block macro, ``ruidoso``, of the die's full size. Each
+signal port has one pin, the 70 um bond pad on TopMetal2 in front of its pad
+cell. ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` have one pin on each of their
+bond pads. Every layer from Metal1 to TopMetal2 is in use, so each is blocked
+over the whole die. The TopMetal2 obstruction covers the bond pads too, so the
+pins are meant for bonding, not for routing.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own, with only its corner's
+libraries loaded. The netlist is ``final.v``, the parasitics are
+``final.spef``, and the constraints are ``constraints/func.sdc`` without its
+``set_driving_cell`` line, so that no model counts the board's driver into its
+arcs. Your chip-level constraints give that driver once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Model
+     - Standard cells
+     - Pads
+     - SRAMs
+   * - ``ruidoso_slow_1p08V_125C.lib``
+     - 1.08 V, 125 C
+     - 1.08 V and 3.0 V, 125 C
+     - 1.08 V, 125 C
+   * - ``ruidoso_typ_1p20V_25C.lib``
+     - 1.20 V, 25 C
+     - 1.2 V and 3.3 V, 25 C
+     - 1.20 V, 25 C
+   * - ``ruidoso_fast_1p32V_m40C.lib``
+     - 1.32 V, -40 C
+     - 1.32 V and 3.6 V, -40 C
+     - 1.32 V, -55 C
+
+The kit has no fast SRAM view at -40 C, so the fast model uses the one at
+-55 C, as the flow does.
+
+Each model is one cell with the capacitance of every port, setup and hold
+arcs from the RMII inputs to ``rmii_ref_clk``, clock-to-output arcs from
+``core_clk`` and ``rmii_ref_clk``, the clock tree latency of both clocks and a
+minimum period for each. Every clock-to-output arc has two timing groups. The
+one with an ``sdf_cond`` holds the early values and the other the late ones,
+so a timer that takes the lesser for hold and the greater for setup reads them
+right.
+
+Note that the setup, hold and minimum period arcs already contain the 5%
+on-chip derates of the paths inside the die, and the minimum period also
+contains the 0.257 ns setup uncertainty of ``core_clk``. The clock-to-output
+and latency arcs carry no derate. Apply the 5% cell derates of the functional
+constraints to the instance at the chip level, so that both kinds of arc come
+out as in flat timing.
+
+Checking the models
+~~~~~~~~~~~~~~~~~~~
+
+``make check_views`` times each model in a board netlist and compares it with
+the routed netlist at the same corner. Both get the same board constraints:
+the functional clocks and uncertainties, test mode and scan enable held low,
+an ``sg13g2_buf_8`` driving each input, 10 pF on each output and the RMII
+inputs at the edge of ``rmii_ref_clk``. The check fails when a figure can't be
+measured, or when a derated figure differs by more than 0.025 ns. It also lists
+each figure without derates, where the derates inside the check arcs show
+(up to 0.114 ns on RMII setup and 0.473 ns on the minimum period at the slow
+corner).
+
+.. list-table:: Routed netlist of the freeze-1 layout (commit 3fe010c), and the model's difference from it, derated, in ns
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+   * - ``e1_tx_data[0]`` clock to output, late
+     - 9.820, +0.012
+     - 6.198, +0.005
+     - 4.266, +0.004
+   * - ``e1_tx_data[0]`` clock to output, early
+     - 8.630, +0.001
+     - 5.263, +0.002
+     - 3.530, +0.002
+   * - ``e1_tx_clk`` clock to output, late
+     - 9.710, +0.011
+     - 6.127, +0.004
+     - 4.205, +0.003
+   * - ``e1_tx_clk`` clock to output, early
+     - 8.377, +0.002
+     - 5.101, +0.002
+     - 3.418, +0.002
+   * - ``rmii_rxd[0]`` setup slack
+     - 18.285, -0.003
+     - 18.760, -0.005
+     - 18.972, -0.010
+   * - ``rmii_rxd[0]`` hold slack
+     - -0.558, 0.000
+     - -0.385, 0.000
+     - -0.275, 0.000
+   * - ``core_clk`` minimum period
+     - 8.062, 0.000
+     - 5.159, 0.000
+     - 3.482, 0.000
+
+The hold slacks are negative only because the board constraints put the RMII
+inputs at the clock edge. The functional constraints allow 2.0 ns there. A fast
+model written with the slow and fast libraries loaded together took the slow
+minimum period (8.062 ns for 3.482 ns) and failed this check.
+
+What the views leave out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Test modes. The models hold ``test_mode`` and ``scan_en`` low, so scan shift
+  and capture have no arcs. Time those modes flat, with ``capture.sdc`` and
+  ``shift.sdc``.
+* Exceptions that name a ``-through`` or ``-to`` point. The E1 transmit
+  multicycle paths and the ``e1_tx_clk`` generated clock must be given again
+  at the chip level, as ``func.sdc`` gives them.
+* Hold arcs on the asynchronous inputs. ``e1_rx_clk``, ``e1_rx_data`` and
+  ``rst_n`` have setup arcs only, from their one-period bounds.
+* RC corners. One extraction at nominal RC serves all three corners, while
+  sign-off uses maximum RC at the slow corner and minimum RC at the fast one.
+  The slow model is therefore a little optimistic for setup, and the fast
+  model a little late for hold at the chip level.
+* Output load limits. Each output pin keeps its pad's Liberty limit (2.1 pF at
+  the slow corner, 6.5 pF at the fast one), below the 10 pF board load. A
+  chip-level electrical check flags these pins unless you exempt them, as the
+  sign-off configuration exempts the pads' own pins.
+* Power. The models have no supply pins, leakage or switching power.
+
+Building
+~~~~~~~~
 
 ``make place`` runs synthesis, the floorplan with pads, keep-out, SRAMs, scan
 flops and power grid, global placement with chain stitching, and detailed
 placement. ``make final`` adds the clock trees, global and detailed routing
 with a repair round on the extracted wires, fill, the seal ring and the GDS.
-``make ci`` runs the functional checks, the flow through global placement, the
-floorplan check, equivalence, the early sign-off, the scan flush and the reset
-check. ``make signoff`` rebuilds every stage from a clean checkout and runs the
-sign-off and the project's own checks. Of the hand-off views, the GDS, the DEF,
-the netlist and the constraints are written; LEF, Liberty and SPEF views of
-the chip are not yet. The tools that each step uses are listed in the tools
-folder.
+``make views`` writes the LEF and the three timing models, and ``make
+check_views`` compares them with the routed netlist. ``make ci`` runs the
+functional checks, the flow through global placement, the floorplan check,
+equivalence, the early sign-off, the scan flush and the reset check. ``make
+signoff`` rebuilds every stage from a clean checkout and runs the sign-off and
+the project's own checks. The tools that each step uses are listed in the
+tools folder.
 
 Not signed off
 --------------
@@ -285,11 +427,12 @@ Not signed off
 Nothing is signed off yet. The following are known already:
 
 * The die and the pad positions above are sized from the RTL freeze netlist
-  (76,723 cells), and the layout of that netlist on this die is not yet
-  complete.
+  (76,723 cells). The layout of that netlist is routed to GDS, and the misses
+  of its sign-off run are listed in the README.
 * The testbench misses the sign-off's 40 s budget: its eleven runs take about
   590 s for 36 ms of chip time. All eleven pass on the RTL freeze.
-* LEF, Liberty and SPEF views of the chip are not yet written.
+* The timing models share one extraction at nominal RC, and cover the
+  functional mode only (see What the views leave out).
 * The receive pool absorbs 2 ms of differential delay at 256-byte fragments
   for packets of up to 766 bytes. With 1,500-byte packets it loses frames
   when the far end starts the late link's fragment first in every round,
