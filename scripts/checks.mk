@@ -41,7 +41,7 @@ IR_LAYOUT ?= $(FINAL_DEF)
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 XCHECK_NETLIST ?= $(FINAL_NETLIST)
 
-SCRIPT_CHECKS := utilization tx_spread clock_tree hold_buffers shift_ir scan_shift reset_xcheck
+SCRIPT_CHECKS := utilization tx_spread clock_tree hold_buffers shift_ir scan_shift reset_xcheck signal_layers
 
 # Run a check, keep its log, and pass only on its line "WORD: pass"
 check_log = mkdir -p $(CHECK_DIR) && { $(3); } 2>&1 | tee $(CHECK_DIR)/$(1).log && grep -q '^$(2): pass' $(CHECK_DIR)/$(1).log
@@ -183,3 +183,17 @@ reset_xcheck-selftest: $(XCHECK_NETLIST)
 	@mkdir -p $(CHECK_DIR)/xcheck
 	python3 scripts/damage.py no-reset $< $(CHECK_DIR)/damaged_reset.v
 	$(call check_damaged,reset_xcheck-selftest,xcheck,$(call xcheck_netlist_run,$(CHECK_DIR)/damaged_reset.v))
+
+# Check that no signal net is wired above the top routing layer
+LAYERS_LAYOUT ?= $(FINAL_DEF)
+layers_run = LAYERS_LAYOUT=$(1) LAYERS_ALLOWED="Metal1 Metal2 Metal3 Metal4 Metal5" \
+  LAYERS_SUPPLIES="VDD VSS IOVDD IOVSS" python3 scripts/signal_layers.py
+
+signal_layers: $(LAYERS_LAYOUT)
+	@echo "signal_layers: $<"
+	$(call check_log,signal_layers,layers,$(call layers_run,$<))
+
+signal_layers-selftest: $(LAYERS_LAYOUT)
+	@echo "signal_layers-selftest: $< with one signal segment on TopMetal2"
+	python3 scripts/damage.py top-wire $< $(CHECK_DIR)/damaged_layers.def
+	$(call check_damaged,signal_layers-selftest,layers,$(call layers_run,$(CHECK_DIR)/damaged_layers.def))

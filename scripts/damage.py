@@ -105,7 +105,17 @@ def no_reset(text):
     return text, f"{count} flops lose their reset"
 
 
-KINDS = {"rows": rows, "weak-pad": weak_pad, "mesh": mesh, "hold": hold, "clock": clock,
+# Route one signal segment on TopMetal2
+def top_wire(text):
+    pattern = re.compile(r"(\n    - (?!VDD |VSS )\S+ [^;]*?\+ ROUTED )Metal\d")
+    match = pattern.search(text, text.index("\nNETS "))
+    if not match:
+        fail("no routed signal net")
+    damaged = text[:match.start()] + match.group(1) + "TopMetal2" + text[match.end():]
+    return damaged, "the first routed segment of the first signal net moved to TopMetal2"
+
+
+KINDS = {"top-wire": top_wire, "rows": rows, "weak-pad": weak_pad, "mesh": mesh, "hold": hold, "clock": clock,
          "scan-enable": scan_enable, "no-reset": no_reset}
 
 if len(sys.argv) != 4 or sys.argv[1] not in KINDS:
