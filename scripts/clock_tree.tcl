@@ -98,12 +98,33 @@ foreach clock_name $clocks {
   }
   incr sinks_seen [llength $sinks]
 
-  # Count from the clock's own edge, since the scan clocks rise 10, 20 and 30 ns into the cycle
-  set edge [get_property [lindex [get_property [get_clocks $clock_name] sources] 0] arrival_max_rise]
+  # Count from the edge at the input pad cell's pad pin. The port's own edge comes earlier by
+  # the board driver's delay into the pad, which lies outside the chip.
+  set source [lindex [get_property [get_clocks $clock_name] sources] 0]
+  set bterm [$block findBTerm [get_full_name $source]]
+  if {$bterm eq "NULL"} {
+    give_up clock "$clock_name has no port [get_full_name $source] in the layout"
+  }
+  set pad_pins {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "pad"} {
+      lappend pad_pins [get_pins "[[$iterm getInst] getName]/pad"]
+    }
+  }
+  if {[llength $pad_pins] != 1} {
+    give_up clock "$clock_name has [llength $pad_pins] input pad pins on its port's net"
+  }
+  set pad_pin [lindex $pad_pins 0]
+  set edge [get_property $pad_pin arrival_max_rise]
+  set port_edge [get_property $source arrival_max_rise]
+  if {![string is double -strict $edge] || abs($edge) > 1e6} {
+    give_up clock "[get_full_name $pad_pin] has no arrival of $clock_name"
+  }
   set insertion [expr {$latest - $edge}]
   set skew [expr {$latest - $earliest}]
-  puts [format "clock: %-9s %5d sinks, insertion %.3f ns (%s), earliest %.3f ns (%s), skew %.3f ns" \
-    $clock_name [llength $sinks] $insertion $latest_pin [expr {$earliest - $edge}] $earliest_pin $skew]
+  puts [format "clock: %-9s %5d sinks, insertion %.3f ns from %s (%.3f ns from the port), latest %s, earliest %.3f ns (%s), skew %.3f ns" \
+    $clock_name [llength $sinks] $insertion [get_full_name $pad_pin] [expr {$latest - $port_edge}] $latest_pin \
+    [expr {$earliest - $edge}] $earliest_pin $skew]
   puts [format "FIGURE clock_insertion_%s_%s_ns %.3f" $clock_name $corner $insertion]
   puts [format "FIGURE clock_skew_%s_%s_ns %.3f" $clock_name $corner $skew]
   if {$insertion > $insertion_limit} {
