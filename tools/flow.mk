@@ -19,7 +19,7 @@ floorplan: $(OUT_DIR)/floorplan.odb
 
 # The placement stages rerun on an edit of their own scripts; the later
 # stages follow their scripts by date
-LATE_SCRIPTS := flow/corners.tcl flow/cts.tcl flow/route_global.tcl flow/route.tcl flow/final.tcl flow/gds.py
+LATE_SCRIPTS := flow/corners.tcl flow/cts.tcl flow/route_global.tcl flow/route.tcl flow/final.tcl flow/gds.py flow/fill.py
 STAMP_placement := $(filter-out $(LATE_SCRIPTS) flow/picture.tcl,$(sort $(wildcard flow/*.tcl)))
 
 $(OUT_DIR)/floorplan.odb: $(OUT_DIR)/synth.v $(call stamp,placement) $(call stamp,constraints)
@@ -83,12 +83,13 @@ GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_i
   $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 DIE_SIZE = $(shell sed -n 's/^set die_size \([0-9.]*\)/\1/p' flow/settings.tcl)
 
-$(OUT_DIR)/final.gds: $(OUT_DIR)/final.def flow/gds.py
+$(OUT_DIR)/final.gds: $(OUT_DIR)/final.def flow/gds.py flow/fill.py
 	@echo "gds: $(TOP), die $(DIE_SIZE) um"
 	GDS_DEF=$< GDS_OUT=$(OUT_DIR)/merged.gds GDS_MAP=$(PLATFORM_DIR)/sg13g2.map \
 	  GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" klayout -zz -r flow/gds.py 2>&1 | tee $(call FLOW_LOG,gds)
+	FILL_GDS=$(OUT_DIR)/merged.gds FILL_OUT=$(OUT_DIR)/filled.gds klayout -zz -r flow/fill.py 2>&1 | tee $(call FLOW_LOG,fill)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	  -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd input=$(OUT_DIR)/merged.gds -rd output=$@ 2>&1 | tee -a $(call FLOW_LOG,gds)
+	  -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd input=$(OUT_DIR)/filled.gds -rd output=$@ 2>&1 | tee -a $(call FLOW_LOG,gds)
 	@test -s $@
 
 # Picture of the placed layout
