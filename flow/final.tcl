@@ -9,14 +9,6 @@ read_db $out_dir/route.odb
 source $flow_dir/corners.tcl
 read_sdc $::env(SDC)
 
-# Metal fill over the whole die, held to the kit's fill rules
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-density_fill -rules $platform_dir/fill.json \
-  -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
-global_connect
-puts "final: metal fill added"
 
 # Checkpoint, before extraction drops the router's patches
 write_db $out_dir/final.odb

@@ -5,6 +5,11 @@ import sys
 
 import klayout.db as db
 
+def stop(message):
+    print(f"gds: {message}")
+    sys.exit(1)
+
+
 def_file = os.environ["GDS_DEF"]
 output = os.environ["GDS_OUT"]
 top = os.environ["TOP"]
@@ -37,14 +42,14 @@ for path in gds_files:
 # Every instantiated cell must now have a layout
 design = layout.cell(top)
 if design is None:
-    sys.exit(f"gds: no top cell {top}")
+    stop(f"no top cell {top}")
 empty = set()
 for index in design.each_child_cell():
     cell = layout.cell(index)
     if cell.is_empty() and not cell.name.startswith("VIA"):
         empty.add(cell.name)
 if empty:
-    sys.exit(f"gds: no layout for {len(empty)} cells: {' '.join(sorted(empty)[:10])}")
+    stop(f"no layout for {len(empty)} cells: {' '.join(sorted(empty)[:10])}")
 
 # Keep the design's tree alone, so that no unused kit cell is written
 for index in list(layout.top_cells()):
