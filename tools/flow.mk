@@ -19,7 +19,7 @@ floorplan: $(OUT_DIR)/floorplan.odb
 
 # The placement stages rerun on an edit of their own scripts; the later
 # stages follow their scripts by date
-LATE_SCRIPTS := flow/corners.tcl flow/cts.tcl flow/route_global.tcl flow/route.tcl flow/final.tcl flow/gds.py flow/fill.py
+LATE_SCRIPTS := flow/corners.tcl flow/cts.tcl flow/route_global.tcl flow/route.tcl flow/eco.tcl flow/final.tcl flow/gds.py flow/fill.py
 STAMP_placement := $(filter-out $(LATE_SCRIPTS) flow/picture.tcl,$(sort $(wildcard flow/*.tcl)))
 
 $(OUT_DIR)/floorplan.odb: $(OUT_DIR)/synth.v $(call stamp,placement) $(call stamp,constraints)
@@ -48,7 +48,7 @@ $(OUT_DIR)/placed.def: $(OUT_DIR)/place_global.def
 .PHONY: cts
 cts: $(OUT_DIR)/cts.def
 
-$(OUT_DIR)/cts.def: $(OUT_DIR)/placed.def flow/cts.tcl flow/corners.tcl flow/settings.tcl
+$(OUT_DIR)/cts.def: $(OUT_DIR)/placed.def flow/cts.tcl flow/corners.tcl flow/settings.tcl constraints/layout_test.sdc
 	@echo "cts: $(TOP)"
 	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(call FLOW_LOG,cts)
 
@@ -68,8 +68,16 @@ $(OUT_DIR)/route.def: $(OUT_DIR)/route_global.def flow/route.tcl
 	@echo "route: $(TOP)"
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(call FLOW_LOG,route)
 
-# Metal fill, final database, DEF, netlist and parasitics
-$(OUT_DIR)/final.def $(OUT_DIR)/final.odb $(OUT_DIR)/final.v $(OUT_DIR)/final.spef &: $(OUT_DIR)/route.def flow/final.tcl
+# ECO on the routed design, timed with sign-off's spread of parasitics
+.PHONY: eco
+eco: $(OUT_DIR)/eco.def
+
+$(OUT_DIR)/eco.def: $(OUT_DIR)/route.def flow/eco.tcl
+	@echo "eco: $(TOP)"
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(call FLOW_LOG,eco)
+
+# Final database, DEF, netlist and parasitics
+$(OUT_DIR)/final.def $(OUT_DIR)/final.odb $(OUT_DIR)/final.v $(OUT_DIR)/final.spef &: $(OUT_DIR)/eco.def flow/final.tcl
 	@echo "final: $(TOP)"
 	$(LAYOUT) flow/final.tcl 2>&1 | tee $(call FLOW_LOG,final)
 
