@@ -24,8 +24,11 @@ set_dont_touch $clock_muxes
 # trees behind them, the clock gates and the SRAM clock pins against each other.
 # It must not copy the muxes, which have to stay three identical roots, and
 # without a skew bound it trades skew for slack.
+# The slew aim sits below the settings' bound: at 0.25 ns a routed clock pin reached 150.14 ps at
+# the typical corner, over its 150 ps limit.
+set clock_sink_slew [expr {min($clock_max_slew, 0.22)}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_gate_clones
+  -max_skew $clock_max_skew -max_slew $clock_sink_slew -no_gate_clones
 puts "cts: trees built"
 
 # Port budgets follow the tree, so read the constraints again. The forwarded
@@ -41,7 +44,11 @@ report_clock_latency -corner fast
 detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 
-# Setup, then hold at both corners
+# Setup in the functional mode, then setup, recovery and hold in every mode at both corners.
+# The test modes join after the first repair: with them from the start, the repair was taken
+# back whole.
+repair_timing -setup -setup_margin $setup_margin
+read_test_mode
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $max_displacement
@@ -62,6 +69,8 @@ report_clock_skew -corner slow
 report_clock_skew -hold -corner fast
 report_checks -path_delay max -group_path_count 10 -corner slow -format full_clock_expanded > $out_dir/cts_setup.rpt
 report_checks -path_delay min -group_path_count 10 -corner fast -format full_clock_expanded > $out_dir/cts_hold.rpt
+report_checks -path_delay max -group_path_count 10 -corner test_slow -format full_clock_expanded > $out_dir/cts_test_setup.rpt
+report_checks -path_delay min -group_path_count 10 -corner test_fast -format full_clock_expanded > $out_dir/cts_test_hold.rpt
 report_design_area
 report_tns
 report_worst_slack -max

@@ -5,9 +5,10 @@ set flow_dir [file dirname [info script]]
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 source $flow_dir/corners.tcl
 read_sdc $::env(SDC)
+read_test_mode
 
 
 # Checkpoint, before extraction drops the router's patches
@@ -22,6 +23,8 @@ write_spef $out_dir/final.spef
 read_spef $out_dir/final.spef
 report_checks -path_delay max -group_path_count 10 -corner slow -format full_clock_expanded > $out_dir/final_setup.rpt
 report_checks -path_delay min -group_path_count 10 -corner fast -format full_clock_expanded > $out_dir/final_hold.rpt
+report_checks -path_delay max -group_path_count 10 -corner test_slow -format full_clock_expanded > $out_dir/final_test_setup.rpt
+report_checks -path_delay min -group_path_count 10 -corner test_fast -format full_clock_expanded > $out_dir/final_test_hold.rpt
 report_clock_latency -corner slow
 report_clock_latency -corner fast
 report_design_area

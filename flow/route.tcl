@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_db $out_dir/route_global.odb
 source $flow_dir/corners.tcl
 read_sdc $::env(SDC)
+read_test_mode
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 set_dont_use $dont_use_cells
@@ -27,7 +28,8 @@ puts "route: routed"
 
 # Repair once more on extracted wires. Detours around the SRAM block make
 # long nets slower than their estimates, and sign-off extracts the slow
-# corner with maximum RC, so setup keeps a margin here.
+# corner with maximum RC, so setup keeps a margin here. A hold buffer far from its load
+# (an SRAM address pin) broke the slew limit, so slew and load are repaired after hold.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/route.spef
 read_spef $out_dir/route.spef
@@ -38,6 +40,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $routed_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental
 detailed_route -output_drc $out_dir/route_drc.rpt \

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_db $out_dir/cts.odb
 source $flow_dir/corners.tcl
 read_sdc $::env(SDC)
+read_test_mode
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 set_dont_use $dont_use_cells
@@ -25,7 +26,8 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_report_file $out_dir/route_global_congestion.rpt -verbose -allow_congestion
 puts "route_global: routed"
 
-# Repair on the routes
+# Repair on the routes. Hold buffers can stand far from their loads, so slew and load are
+# repaired again after them.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -33,6 +35,7 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $out_dir/route_global_congestion.rpt
 puts "route_global: timing repaired"
@@ -54,6 +57,8 @@ write_def $out_dir/route_global.def
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -corner slow -format full_clock_expanded > $out_dir/route_global_setup.rpt
 report_checks -path_delay min -group_path_count 10 -corner fast -format full_clock_expanded > $out_dir/route_global_hold.rpt
+report_checks -path_delay max -group_path_count 10 -corner test_slow -format full_clock_expanded > $out_dir/route_global_test_setup.rpt
+report_checks -path_delay min -group_path_count 10 -corner test_fast -format full_clock_expanded > $out_dir/route_global_test_hold.rpt
 report_clock_latency -corner slow
 report_clock_latency -corner fast
 report_design_area

@@ -1,0 +1,134 @@
+# Routed ECO
+
+source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [info script]]
+set_thread_count $::env(THREADS)
+
+set ::clock_tree_built 1
+read_db $out_dir/route.odb
+source $flow_dir/corners.tcl
+read_sdc $::env(SDC)
+read_test_mode
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+set_dont_use $dont_use_cells
+set_dont_touch [get_cells -hierarchical g_clock_select*.u_clock_mux.u_cell]
+
+# Write a copy of a SPEF with every capacitance scaled, leaving out the nets of ports
+proc scale_capacitance {source target factor} {
+  set input [open $source]
+  set output [open $target w]
+  fconfigure $input -buffersize 4194304
+  fconfigure $output -buffersize 4194304
+  set in_caps 0
+  set in_net 0
+  while {[gets $input line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set in_net 1
+      set port_net 0
+      set net_lines {}
+    } elseif {[string index $line 0] eq "*"} {
+      set in_caps [expr {$line eq "*CAP"}]
+      if {[string match {\*P *} $line]} {
+        set port_net 1
+      }
+    }
+    if {($in_caps && $line ne "" && [string index $line 0] ne "*") || [string match {\*D_NET *} $line]} {
+      set split [string last " " $line]
+      set value [expr {[string range $line [expr {$split + 1}] end] * $factor}]
+      set line "[string range $line 0 $split]$value"
+    }
+    if {!$in_net} {
+      puts $output $line
+      continue
+    }
+    lappend net_lines $line
+    if {$line eq "*END"} {
+      if {!$port_net} {
+        puts $output [join $net_lines \n]
+      }
+      set in_net 0
+      set in_caps 0
+    }
+  }
+  close $input
+  close $output
+}
+
+# Parasitics as sign-off takes them: the kit's rules are nominal, and sign-off times the slow
+# corner with 12% more capacitance and the fast corner with 12% less. Sign-off also leaves the
+# nets from the ports to the pads unannotated, where this extraction reads the pad cell's pin
+# shapes as 1.5 pF of wire, 0.9 ns on every path from a pad at the slow corner.
+set rc_spread 0.12
+proc read_routed_parasitics {} {
+  global platform_dir out_dir rc_spread
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/eco.spef
+  scale_capacitance $out_dir/eco.spef $out_dir/eco_max.spef [expr {1.0 + $rc_spread}]
+  scale_capacitance $out_dir/eco.spef $out_dir/eco_min.spef [expr {1.0 - $rc_spread}]
+  foreach scene {slow test_slow} {
+    read_spef -corner $scene $out_dir/eco_max.spef
+  }
+  foreach scene {fast test_fast} {
+    read_spef -corner $scene $out_dir/eco_min.spef
+  }
+}
+
+# Time the routed design
+read_routed_parasitics
+puts [format "eco: worst setup %.3f ns, worst hold %.3f ns before the ECO" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $out_dir/eco_limits_before.rpt
+
+# Repair slew and load, setup and recovery, hold, then slew and load behind the new cells.
+# The margins are small, since the parasitics are sign-off's spread. Sign-off still read the
+# longest paths up to 0.2 ns slower than this session does.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set eco_limit_margin 10
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental
+puts "eco: repaired"
+
+# Route the changed nets, and fill the rows again
+detailed_route -output_drc $out_dir/eco_drc.rpt \
+  -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+  -droute_time_limit $route_time_limit
+filler_placement $filler_cells
+global_connect
+check_placement
+puts "eco: routed"
+
+# Checkpoint
+write_db $out_dir/eco.odb
+write_def $out_dir/eco.def
+
+# Checks
+set antennas [check_antennas -report_file $out_dir/eco_antennas.rpt]
+detailed_route -check_only -output_drc $out_dir/eco_drc.rpt
+set report [open $out_dir/eco_drc.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+puts "eco: $antennas antenna violations, $markers routing rule markers"
+if {$markers} {
+  error "eco: $markers routing rule markers left, see $out_dir/eco_drc.rpt"
+}
+
+# Reports on the routed ECO
+read_routed_parasitics
+file delete $out_dir/eco_summary.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $out_dir/eco_limits.rpt
+foreach scene {slow fast test_slow test_fast} {
+  report_checks -path_delay max -group_path_count 5 -corner $scene -format end >> $out_dir/eco_summary.rpt
+  report_checks -path_delay min -group_path_count 5 -corner $scene -format end >> $out_dir/eco_summary.rpt
+}
+report_design_area
+report_tns
+puts [format "eco: worst setup %.3f ns, worst hold %.3f ns after the ECO" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
