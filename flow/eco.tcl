@@ -92,6 +92,40 @@ repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+
+# Buffer the weak gates that drive long wires on the paths nearest to failing. Sign-off reads
+# these paths up to 0.3 ns slower than this session, and the repair above leaves a gate with a
+# slow edge alone while its own slack looks met.
+set eco_path_margin 0.35
+set eco_slow_edge 0.6
+set weak_nets {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
+                    -slack_max $eco_path_margin -sort_by_slack] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+      continue
+    }
+    set cell_name [get_property [get_property $pin instance] ref_name]
+    if {[string match sg13g2_buf_* $cell_name] || [string match sg13g2_IOPad* $cell_name]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $eco_slow_edge} {
+      set net [get_property $pin net]
+      if {[lsearch -exact $weak_nets [get_full_name $net]] < 0 && [llength [get_pins -of_objects $net]] > 1} {
+        lappend weak_nets [get_full_name $net]
+      }
+    }
+  }
+}
+foreach net_name $weak_nets {
+  insert_buffer -net [get_nets $net_name] -buffer_cell sg13g2_buf_4 -buffer_name eco_drive
+}
+puts "eco: [llength $weak_nets] weak drivers buffered"
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $eco_hold_margin
+
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental
 puts "eco: repaired"
