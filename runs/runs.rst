@@ -153,3 +153,25 @@ uncommitted working tree that the run synthesized, on 2026-12-20.
      - 0
      - 3,323,683
      - RTL freeze and the layout on its outline
+   * - ``freeze-2``
+     - ``cdafa49`` (RTL ``bb83e0d``)
+     - 76,809
+     - GDS
+     - +0.116 placed; sign-off −0.242
+     - sign-off −0.45
+     - +0.107 extracted; sign-off met
+     - 1,074
+     - 0
+     - 3,363,600
+     - Second sign-off run of the frozen design
+   * - ``freeze-3``
+     - ``04c0f04`` (RTL ``bb83e0d``)
+     - 76,809
+     - GDS
+     - +0.195 at the ECO; sign-off met
+     - sign-off 0
+     - +0.106 at the ECO; sign-off met
+     - 1,074
+     - 0
+     - 3,364,217
+     - Second sign-off run of the frozen design

@@ -38,10 +38,13 @@ sdc             fail      RMII and tester pin delays counted from the mean regis
 routing         fail      61 port nets read as above Metal5 at their bond pads
 ir              pass      0.52% on VDD, 0.48% on VSS at the workload's power
 lvs             pass      25 of 25 items
-drc             running   not ended at this record
+drc             no        stopped with the session after 2 h 20 min, one extra-rule
+verdict                   deck unfinished; the finished decks found fill markers
+                          (see below)
 rtl             fail      1,579 registers on each side unpaired by name, first the
                           configuration registers; 11,124 next states then differ
-goals           running   not ended at this record
+goals           no        stopped with the session, before the verdict
+verdict
 ==============  ========  ===========================================================
 
 Excerpts
@@ -71,3 +74,16 @@ of about thirty repair buffers that the flow never times, because it repairs the
 only, so its recovery is expected to miss again. Both changes came after this run. The early sign-off passes with
 them in every mode, and the layout has not been timed with them. The remaining setup and hold misses are a few endpoints each and are
 left for an ECO on the routed database.
+
+DRC decks that ended
+--------------------
+
+The run stopped with the session before its verdict, so its DRC figures come from the markers
+of the decks that had ended. The main deck's back-end part found 3,236 fill spacing markers
+(M1Fil.c to M5Fil.c, TM1Fil.c, TM2Fil.c), all in the pad ring, where the router's fill knew only
+the pads' abstracts. Pad.fR markers of the kit's bond pad against its I/O cell, which sign-off
+notes and does not count, came on top. The density deck found the global Activ (31.60%, at least
+35), GatPoly (11.92%, at least 15) and Metal2 (28.52%, at least 35) densities short, and 31
+windows of 800 µm under 25% on Metal2 to Metal5 and Activ. The front-end, well and five extra
+decks found nothing; the sixth extra deck had not ended. The record *Second sign-off run of the
+frozen design* gives the fill that replaced it.
