@@ -53,7 +53,7 @@ $(EQUIVALENCE_DIR)/equivalent: $(EQUIVALENCE_NETLIST) design.json $(RTL_FILES) t
 	cp $(EQUIVALENCE_LIBS) $(EQUIVALENCE_DIR)/in/lib/
 	printf '%s\n' "$$EQUIVALENCE_PADS" > $(EQUIVALENCE_DIR)/in/pads.v
 	printf '%s\n' "$$EQUIVALENCE_SUPPLY_PADS" > $(EQUIVALENCE_DIR)/in/supply_pads.v
-	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) \
+	gatesyn ref --top $(TOP) --names slang $(addprefix --lib ,$(EQUIVALENCE_LIBS)) \
 	    --findings $(EQUIVALENCE_DIR)/in/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v \
 	    $(EQUIVALENCE_DIR)/in/pads.v $(EQUIVALENCE_DIR)/in/supply_pads.v $(RTL_FILES)
 	if [ -d $(EQUIVALENCE_STAGES) ]; then cp -r $(EQUIVALENCE_STAGES)/. $(EQUIVALENCE_DIR)/in/stages/; fi
