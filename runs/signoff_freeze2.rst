@@ -82,7 +82,10 @@ The worst setup path of run 2::
 The ECO of run 2 had seen −0.150 ns on its own extraction and no need to act on these gates.
 The buffering pass of ``freeze-3`` put a buf_4 behind 42 such gates, the ECO read +0.195 ns, and
 run 3 met setup and hold in every mode and corner. Run 3 failed slack only on the setup row of
-``signoff/pending``, which it showed to be obsolete; the row was then removed.
+``signoff/pending``, which it showed to be obsolete; the row was then removed, and slack alone was
+run again on ``freeze-3`` (``--only slack``): 57 of 57 items pass, worst setup slack +0.064 ns
+(``func``, slow corner) and worst hold slack +0.103 ns (fast corner). Run 3 also passed the
+mutants (29 of 30) and DRC (0 markers).
 
 The project's own checks passed on both layouts with the same figures: utilization 53.23% at
 global placement, transmit pin spread 2.12 ns, clock insertion 3.03 ns from the ``core_clk`` pad

@@ -19,8 +19,8 @@ the layout `freeze-2` of commit `cdafa49` (RTL `bb83e0d`), and each names the ru
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner, every mode | 8.566 ns, slack ≥ 0 | met in every mode (`freeze-3`); −0.242 ns on 4 `func` endpoints in `freeze-2` | `freeze-3` and `freeze-2` sign-off |
-| Hold, recovery and removal, every mode and corner | slack ≥ 0 | met | `freeze-3` and `freeze-2` sign-off |
+| Core clock, setup at the slow corner, every mode | 8.566 ns, slack ≥ 0 | met in every mode, worst +0.064 ns (`freeze-3`); −0.242 ns on 4 `func` endpoints in `freeze-2` | `freeze-3` slack run and `freeze-2` sign-off |
+| Hold, recovery and removal, every mode and corner | slack ≥ 0 | met, worst hold +0.103 ns | `freeze-3` and `freeze-2` sign-off |
 | Setup slack at placement (trial bound) | ≥ −0.43 ns | +0.116 ns | `freeze-2` placement |
 | Full load, core cycles per line bit | 56.5 to 57.0 | 57.000 | sign-off bench, `+test=workload` |
 | Core utilization at RTL freeze, square die | 53% | 53.23% on the 3,145 µm die | `freeze-2` utilization check |
@@ -61,7 +61,7 @@ Closed:
 Open (each with its figure in `signoff/pending` or above):
 
 - The whole sign-off run of `freeze-3` (run 3) had passed every check it had reached at this
-  commit, DRC included; its LVS, mutants and record were still running, so `freeze-2` (run 2,
+  commit, DRC and mutants included; its LVS and record were still running, so `freeze-2` (run 2,
   complete) gives the figures of a whole run. Run 2's only miss was setup at −0.242 ns on four
   endpoints, which the ECO of `freeze-3` closed.
 - The testbench takes 630 s against 40 s; the simulator reaches 50 to 80 µs of chip time a second.
