@@ -1,16 +1,16 @@
 name,figure,value
 ruidoso,bench_cycles_per_bit,57
-ruidoso,cell_area_um2,1.92803e+06
+ruidoso,cell_area_um2,1.92865e+06
 ruidoso,core_area_um2,6.08884e+06
 ruidoso,die_area_um2,9.89102e+06
 ruidoso,excepted_endpoints,42244
 ruidoso,exceptions,20
-ruidoso,hold_slack_ns,0.10312
+ruidoso,hold_slack_ns,0.103119
 ruidoso,max_delays_ns,8.566
 ruidoso,multicycles,-1
 ruidoso,period_ns,8.566
-ruidoso,power_mw,86.5984
-ruidoso,setup_slack_ns,-0.24182
+ruidoso,power_mw,86.6001
+ruidoso,setup_slack_ns,0.064174
 ruidoso,synth_cells,76781
 ruidoso,timed_endpoints,141512
-ruidoso,wire_length_um,1.07891e+07
+ruidoso,wire_length_um,1.07903e+07

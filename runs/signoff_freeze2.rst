@@ -66,7 +66,7 @@ routing         top layer (tool)    top layer (tool)                       top l
 
 Run 2 (``freeze-2``) ended with ``FAIL``: setup at −0.242 ns on four endpoints, and rows of
 ``signoff/pending`` that it passed (test-mode hold, SRAM and clock pin slews, port budgets), which
-were then removed. Its figures went into ``runs/signoff.csv`` (``--record``). Its other figures:
+were then removed. Its figures went into ``runs/signoff.csv`` (``--record``), which run 3 then replaced. Its other figures:
 bench 57.000 cycles per bit, coverage 98.49% of lines and 97.66% of branches, 76,781 cells by
 sign-off's count, utilization 55.24% with taps and repair buffers, 86.6 mW at the workload, IR
 drop 0.50%, clock latency 2.97 ns and skew 0.46 ns by sign-off's clock check, hold slack +0.103 ns,
@@ -84,8 +84,13 @@ The buffering pass of ``freeze-3`` put a buf_4 behind 42 such gates, the ECO rea
 run 3 met setup and hold in every mode and corner. Run 3 failed slack only on the setup row of
 ``signoff/pending``, which it showed to be obsolete; the row was then removed, and slack alone was
 run again on ``freeze-3`` (``--only slack``): 57 of 57 items pass, worst setup slack +0.064 ns
-(``func``, slow corner) and worst hold slack +0.103 ns (fast corner). Run 3 also passed the
-mutants (29 of 30) and DRC (0 markers).
+(``func``, slow corner) and worst hold slack +0.103 ns (fast corner). Run 3 passed the other
+26 checks it ran, LVS (25 of 25), DRC (0 markers) and mutants (29 of 30) included, and wrote
+``runs/signoff.csv`` in place of run 2's: 76,781 cells, 86.6 mW, setup +0.064 ns and hold
++0.103 ns. Its verdict line::
+
+   SIGNOFF FAIL ruidoso (not signed off): 26 passed; failed: slack; open: routing;
+   not applicable: frozen, rebuilt, levels, faults, record; not run: gatesim
 
 The project's own checks passed on both layouts with the same figures: utilization 53.23% at
 global placement, transmit pin spread 2.12 ns, clock insertion 3.03 ns from the ``core_clk`` pad

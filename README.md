@@ -12,14 +12,15 @@ is one flat level, `ruidoso`, in IHP SG13G2 with 79 pads and ten 512x32 SRAMs, c
 This repository holds the RTL, the testbench and reference model, the protocol models, the
 constraints of the three modes, the layout flow from synthesis to GDS, the sign-off configuration,
 the documents and the run records. **The design is not signed off.** The figures below come from
-the layout `freeze-2` of commit `cdafa49` (RTL `bb83e0d`), and each names the run that made it;
-`freeze-3` is that layout with the routed ECO of commit `04c0f04`.
+the layout `freeze-3` of commit `04c0f04` (RTL `bb83e0d`), the deliverable, and from `freeze-2`
+(commit `cdafa49`), the same layout before the last ECO pass. Each figure names the run that
+made it.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at the slow corner, every mode | 8.566 ns, slack ≥ 0 | met in every mode, worst +0.064 ns (`freeze-3`); −0.242 ns on 4 `func` endpoints in `freeze-2` | `freeze-3` slack run and `freeze-2` sign-off |
+| Core clock, setup at the slow corner, every mode | 8.566 ns, slack ≥ 0 | met in every mode, worst +0.064 ns (`freeze-3`); −0.242 ns on 4 `func` endpoints in `freeze-2` | `freeze-3` slack run, `freeze-2` sign-off |
 | Hold, recovery and removal, every mode and corner | slack ≥ 0 | met, worst hold +0.103 ns | `freeze-3` and `freeze-2` sign-off |
 | Setup slack at placement (trial bound) | ≥ −0.43 ns | +0.116 ns | `freeze-2` placement |
 | Full load, core cycles per line bit | 56.5 to 57.0 | 57.000 | sign-off bench, `+test=workload` |
@@ -30,12 +31,12 @@ the layout `freeze-2` of commit `cdafa49` (RTL `bb83e0d`), and each names the ru
 | Clock skew per domain and scan group | 0.6 ns | 0.45 ns slow, 0.20 ns fast (`core_clk`); at most 0.40 ns per scan group | `freeze-2` and `freeze-3` clock check |
 | Hold buffers | under 8% of cell area | 0.96% | `freeze-2` and `freeze-3` hold buffer check |
 | Static IR drop, each shift group alone | 2% per rail at 1.25 times | at most 0.51% (group 2) | `freeze-2` and `freeze-3` shift IR check |
-| Static IR drop, full load | 1.6% at the workload's power | 0.50% on VDD, 0.46% on VSS | `freeze-2` sign-off |
-| DRC and LVS | clean, no waiver | DRC passes (kit's main and density decks, 0 markers; extra decks left out) on both; LVS passes on `freeze-2` | `freeze-2` and `freeze-3` sign-off |
+| Static IR drop, full load | 1.6% at the workload's power | 0.50% (86.6 mW at the workload) | `freeze-3` sign-off |
+| DRC and LVS | clean, no waiver | DRC passes (kit's main and density decks, 0 markers; extra decks left out); LVS passes (25 of 25) | `freeze-3` and `freeze-2` sign-off |
 | Router markers and antennas | none | 0 and 0 | `freeze-2` and `freeze-3` routing and sign-off |
 | Testbench | at most 12 runs, 40 s together | 11 runs pass, 630 s together | `freeze-3` sign-off bench |
-| Coverage | 90% of lines and branches | 98.49% and 97.66% | `freeze-2` sign-off |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 (96.7%), 16 of 20 in control logic | `freeze-2` sign-off |
+| Coverage | 90% of lines and branches | 98.49% and 97.66% | `freeze-3` sign-off |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30 (96.7%), 16 of 20 in control logic | `freeze-3` and `freeze-2` sign-off |
 | RTL against the final netlist, equivalence | pass | pass | `freeze-2` and `freeze-3` sign-off |
 | Port budgets, electrical limits, clocks | as locked | pass | `freeze-2` and `freeze-3` sign-off |
 | Signal routing on Metal1 to Metal5 | Metal5 at most | no signal wire above Metal5; sign-off's item reads the bond pad pins (listed as a tool item) | `freeze-2` and `freeze-3` signal layer check |
@@ -60,10 +61,10 @@ Closed:
 
 Open (each with its figure in `signoff/pending` or above):
 
-- The whole sign-off run of `freeze-3` (run 3) had passed every check it had reached at this
-  commit, DRC and mutants included; its LVS and record were still running, so `freeze-2` (run 2,
-  complete) gives the figures of a whole run. Run 2's only miss was setup at −0.242 ns on four
-  endpoints, which the ECO of `freeze-3` closed.
+- Sign-off of `freeze-3` (run 3, every check but gatesim) passes 26 checks. Its verdict is FAIL
+  only because slack also judged the setup row of `signoff/pending`, which it showed obsolete;
+  the row was removed and slack, run again alone, passes 57 of 57 items. Routing stays open on its
+  tool row. Nothing is signed off while gatesim has not run and the routing row stands.
 - The testbench takes 630 s against 40 s; the simulator reaches 50 to 80 µs of chip time a second.
   Gate-level simulation of the bench (sign-off's gatesim) was not run for that reason.
 - The design has 76,809 cells, 2.4 times the requirements' estimate of 32,000.
