@@ -59,8 +59,8 @@ clocks          1 clock pin slew    met                                    met
 sdc             budgets, bound      met                                    met
 rtl             1,579 unpaired      pass                                   pass
 drc             not ended           pass (3 of 3)                          pass (3 of 3)
-lvs             pass                pass (25 of 25)                               running at this record
-mutants         run apart, 25/30    29 of 30; control 16 of 20                           running at this record
+lvs             pass                pass (25 of 25)                        pass (25 of 25)
+mutants         run apart, 25/30    29 of 30; control 16 of 20             29 of 30; control 16 of 20
 routing         top layer (tool)    top layer (tool)                       top layer (tool)
 ==============  ==================  =====================================  =====================================
 
