@@ -43,7 +43,7 @@ include tools/equivalence.mk
 include scripts/checks.mk
 
 # Function checks
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function
 function:
@@ -89,7 +89,7 @@ ci:
 
 # Full sign-off
 # The project's own scripts run after the sign-off command, and every failure is reported.
-PROJECT_CHECKS := check_floorplan utilization tx_spread clock_tree hold_buffers shift_ir scan_shift reset_xcheck
+PROJECT_CHECKS := check_floorplan utilization tx_spread clock_tree hold_buffers shift_ir scan_shift reset_xcheck signal_layers
 
 .PHONY: signoff
 signoff: $(OUT_DIR)/synth.v $(OUT_DIR)/final.def $(OUT_DIR)/final.gds
