@@ -142,6 +142,11 @@ at every release or loss. The unit counter runs freely, so with
 ``BUNDLE_TIMER`` set to T the expected fragment is declared lost between T − 1
 and T units after the wait began.
 
+Because the timer restarts at every loss, a gap of several missing numbers is
+cleared one number per timer period while some enabled member link is not
+ahead, for example one that has fallen idle. The fragments stored beyond the gap keep their pool blocks until then,
+so a gap of N numbers can hold them for N periods.
+
 After every reset a bundle is learning, and its first fragment sets the
 expected number. A bundle returns to learning, with one fragment counted lost
 (80 + b), once its window is empty and one of three things has happened:
