@@ -144,8 +144,9 @@ and T units after the wait began.
 
 Because the timer restarts at every loss, a gap of several missing numbers is
 cleared one number per timer period while some enabled member link is not
-ahead, for example one that has fallen idle. The fragments stored beyond the gap keep their pool blocks until then,
-so a gap of N numbers can hold them for N periods.
+ahead, for example one that has fallen idle. The fragments stored beyond the
+gap keep their pool blocks until then, so a gap of N numbers can hold them for
+N periods.
 
 After every reset a bundle is learning, and its first fragment sets the
 expected number. A bundle returns to learning, with one fragment counted lost
