@@ -16,6 +16,8 @@ SDC := constraints/layout.sdc
 MODE_SDC := constraints/func.sdc constraints/capture.sdc constraints/shift.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT ?= build/signoff
+# Sign-off's simulations and checks run side by side, and their results do not depend on the count
+SIGNOFF_JOBS ?= $(THREADS)
 export THREADS PLATFORM_DIR SRAM_DIR OUT_DIR TOP RTL_FILES SDC
 
 # Content stamps
@@ -48,13 +50,13 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: function
 function:
 	@echo "function: $(FUNCTION_CHECKS)"
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
 # Early sign-off on the placed design
 .PHONY: early
 early: $(OUT_DIR)/place_global.def
 	@echo "early: constraints of every mode on $<"
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $< --out $(SIGNOFF_OUT)/early
 
 # Continuous integration
 # Every step runs, so one report shows all failures. Steps after the flow need its placed design.
@@ -95,7 +97,7 @@ PROJECT_CHECKS := check_floorplan utilization tx_spread clock_tree hold_buffers 
 signoff: $(OUT_DIR)/synth.v $(OUT_DIR)/final.def $(OUT_DIR)/final.gds
 	@echo "signoff: every check"
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	    echo "signoff: $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \

@@ -97,7 +97,7 @@ pictures) and, for `make model` only, rumur. Paths come from `PDK_ROOT` (the IHP
 
 Every stage saves a checkpoint in `build/ruidoso`. Synthesis and placement run again when the
 content of their inputs changes, and the later stages when their scripts are newer than their
-checkpoints. Set `THREADS` to pin the thread count (4 by default).
+checkpoints. Set `THREADS` to pin the thread count of the layout tools (4 by default), and `SIGNOFF_JOBS` for the jobs of the sign-off command (`THREADS` by default, every core in CI).
 
 | Folder | Contents |
 |---|---|
