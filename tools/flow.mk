@@ -4,10 +4,11 @@ LAYOUT := laypnr -exit
 FLOW_LOG = $(OUT_DIR)/$(1).log
 
 # Synthesis
+STAMP_synth := tools/synth.tcl
 .PHONY: synth
 synth: $(OUT_DIR)/synth.v
 
-$(OUT_DIR)/synth.v: $(call stamp,rtl) $(call stamp,constraints) tools/synth.tcl
+$(OUT_DIR)/synth.v: $(call stamp,rtl) $(call stamp,constraints) $(call stamp,synth)
 	@mkdir -p $(OUT_DIR)
 	@echo "synth: $(TOP) from $(words $(RTL_FILES)) files"
 	SYNTH_SDC=$(SDC) gatesyn tools/synth.tcl 2>&1 | tee $(call FLOW_LOG,synth)
@@ -17,10 +18,16 @@ $(OUT_DIR)/synth.v: $(call stamp,rtl) $(call stamp,constraints) tools/synth.tcl
 .PHONY: floorplan
 floorplan: $(OUT_DIR)/floorplan.odb
 
-# The placement stages rerun on an edit of their own scripts; the later
-# stages follow their scripts by date
+# Each stage reruns when the content of its own scripts changes
 LATE_SCRIPTS := flow/corners.tcl flow/cts.tcl flow/route_global.tcl flow/route.tcl flow/eco.tcl flow/final.tcl flow/gds.py flow/fill.py
-STAMP_placement := $(filter-out $(LATE_SCRIPTS) flow/picture.tcl,$(sort $(wildcard flow/*.tcl)))
+STAMP_placement := $(filter-out $(LATE_SCRIPTS) flow/picture.tcl flow/views.tcl,$(sort $(wildcard flow/*.tcl)))
+STAMP_cts := flow/cts.tcl flow/corners.tcl constraints/layout_test.sdc
+STAMP_route_global := flow/route_global.tcl flow/corners.tcl constraints/layout_test.sdc
+STAMP_route := flow/route.tcl flow/corners.tcl
+STAMP_eco := flow/eco.tcl flow/corners.tcl
+STAMP_final := flow/final.tcl flow/corners.tcl
+STAMP_gds := flow/gds.py flow/fill.py
+STAMP_views := flow/views.tcl
 
 $(OUT_DIR)/floorplan.odb: $(OUT_DIR)/synth.v $(call stamp,placement) $(call stamp,constraints)
 	@echo "floorplan: $(TOP)"
@@ -48,7 +55,7 @@ $(OUT_DIR)/placed.def: $(OUT_DIR)/place_global.def
 .PHONY: cts
 cts: $(OUT_DIR)/cts.def
 
-$(OUT_DIR)/cts.def: $(OUT_DIR)/placed.def flow/cts.tcl flow/corners.tcl flow/settings.tcl constraints/layout_test.sdc
+$(OUT_DIR)/cts.def: $(OUT_DIR)/placed.def $(call stamp,cts)
 	@echo "cts: $(TOP)"
 	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(call FLOW_LOG,cts)
 
@@ -56,7 +63,7 @@ $(OUT_DIR)/cts.def: $(OUT_DIR)/placed.def flow/cts.tcl flow/corners.tcl flow/set
 .PHONY: route_global
 route_global: $(OUT_DIR)/route_global.def
 
-$(OUT_DIR)/route_global.def: $(OUT_DIR)/cts.def flow/route_global.tcl
+$(OUT_DIR)/route_global.def: $(OUT_DIR)/cts.def $(call stamp,route_global)
 	@echo "route_global: $(TOP)"
 	$(LAYOUT) flow/route_global.tcl 2>&1 | tee $(call FLOW_LOG,route_global)
 
@@ -64,7 +71,7 @@ $(OUT_DIR)/route_global.def: $(OUT_DIR)/cts.def flow/route_global.tcl
 .PHONY: route
 route: $(OUT_DIR)/route.def
 
-$(OUT_DIR)/route.def: $(OUT_DIR)/route_global.def flow/route.tcl
+$(OUT_DIR)/route.def: $(OUT_DIR)/route_global.def $(call stamp,route)
 	@echo "route: $(TOP)"
 	$(LAYOUT) flow/route.tcl 2>&1 | tee $(call FLOW_LOG,route)
 
@@ -72,12 +79,12 @@ $(OUT_DIR)/route.def: $(OUT_DIR)/route_global.def flow/route.tcl
 .PHONY: eco
 eco: $(OUT_DIR)/eco.def
 
-$(OUT_DIR)/eco.def: $(OUT_DIR)/route.def flow/eco.tcl
+$(OUT_DIR)/eco.def: $(OUT_DIR)/route.def $(call stamp,eco)
 	@echo "eco: $(TOP)"
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(call FLOW_LOG,eco)
 
 # Final database, DEF, netlist and parasitics
-$(OUT_DIR)/final.def $(OUT_DIR)/final.odb $(OUT_DIR)/final.v $(OUT_DIR)/final.spef &: $(OUT_DIR)/eco.def flow/final.tcl
+$(OUT_DIR)/final.def $(OUT_DIR)/final.odb $(OUT_DIR)/final.v $(OUT_DIR)/final.spef &: $(OUT_DIR)/eco.def $(call stamp,final)
 	@echo "final: $(TOP)"
 	$(LAYOUT) flow/final.tcl 2>&1 | tee $(call FLOW_LOG,final)
 
@@ -91,7 +98,7 @@ GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/sg13g2_i
   $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
 DIE_SIZE = $(shell sed -n 's/^set die_size \([0-9.]*\)/\1/p' flow/settings.tcl)
 
-$(OUT_DIR)/final.gds: $(OUT_DIR)/final.def flow/gds.py flow/fill.py
+$(OUT_DIR)/final.gds: $(OUT_DIR)/final.def $(call stamp,gds)
 	@echo "gds: $(TOP), die $(DIE_SIZE) um"
 	GDS_DEF=$< GDS_OUT=$(OUT_DIR)/merged.gds GDS_MAP=$(PLATFORM_DIR)/sg13g2.map \
 	  GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" klayout -zz -r flow/gds.py 2>&1 | tee $(call FLOW_LOG,gds)
@@ -136,12 +143,12 @@ VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_D
 .PHONY: views
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/$(TOP).lef: $(OUT_DIR)/final.odb flow/views.tcl
+$(VIEWS_DIR)/$(TOP).lef: $(OUT_DIR)/final.odb $(call stamp,views)
 	@echo "views: abstract of $(TOP)"
 	VIEW=abstract $(LAYOUT) flow/views.tcl 2>&1 | tee $(call FLOW_LOG,views_abstract)
 	@test -s $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(OUT_DIR)/final.v $(OUT_DIR)/final.spef $(VIEWS_SDC) flow/views.tcl
+$(VIEWS_DIR)/$(TOP)_%.lib: $(OUT_DIR)/final.v $(OUT_DIR)/final.spef $(VIEWS_SDC) $(call stamp,views)
 	@echo "views: timing model of $(TOP) at $*"
 	VIEW=$* VIEWS_SDC=$(VIEWS_SDC) VIEWS_SPEF=$(or $(VIEWS_SPEF_$*),$(VIEWS_SPEF)) \
 	  $(LAYOUT) flow/views.tcl 2>&1 | tee $(call FLOW_LOG,views_$*)
