@@ -95,9 +95,8 @@ pictures) and, for `make model` only, rumur. Paths come from `PDK_ROOT` (the IHP
 | `make model` | The two resequencer protocol models (outside CI) |
 | `make docs` | The documents as HTML |
 
-Every stage saves a checkpoint in `build/ruidoso`. Synthesis and placement run again when the
-content of their inputs changes, and the later stages when their scripts are newer than their
-checkpoints. Set `THREADS` to pin the thread count of the layout tools (4 by default), and `SIGNOFF_JOBS` for the jobs of the sign-off command (`THREADS` by default, every core in CI).
+Every stage saves a checkpoint in `build/ruidoso`, and runs again when the content of its inputs
+changes, not their dates. Set `THREADS` to pin the thread count of the layout tools (4 by default), and `SIGNOFF_JOBS` for the jobs of the sign-off command (`THREADS` by default, every core in CI).
 
 | Folder | Contents |
 |---|---|
