@@ -1330,9 +1330,11 @@ scaled by the same factor from the rule of the Resequencer window section.
 Every transmit line runs at the E1 rate.
 
 The sign-off gives the testbench 40 s, and it misses that budget by far. The
-eleven runs simulate 35.8 ms of chip time and take 621 s together, at 50 to
-65 µs of chip time per second of simulation. The two delay phases of
-``skew`` alone need about 7 ms at the E1 rate.
+eleven runs simulate 36.6 ms of chip time and took 473 s together in sign-off
+run 5, at about 80 µs of chip time per second of simulation. The two delay
+phases of ``skew`` alone need about 7 ms at the E1 rate, and reading all 128
+counters takes about 0.86 ms, because every request and reply is a minimum
+Ethernet frame.
 
 .. list-table::
    :header-rows: 1
