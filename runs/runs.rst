@@ -175,3 +175,14 @@ uncommitted working tree that the run synthesized, on 2026-12-20.
      - 0
      - 3,364,217
      - Second sign-off run of the frozen design
+   * - ``rebuild``
+     - ``5c88ab5`` (RTL ``bb83e0d``)
+     - 76,809
+     - GDS, whole sign-off ``OPEN``
+     - +0.195 at the ECO; sign-off +0.064
+     - sign-off 0
+     - +0.106 at the ECO; sign-off +0.103
+     - 1,074
+     - 0
+     - 3,364,217
+     - Sign-off of the rebuilt freeze-3 layout
