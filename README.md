@@ -64,7 +64,8 @@ Closed:
   failing item is the listed tool row below. The project's own checks pass on the same layout.
 - `make ci` with lock, design, bench, coverage and mutants, the flow to global placement, the
   floorplan check and its self-test, equivalence, early sign-off, the scan flush and the reset
-  check. It passed all nine steps on commit `7b39234` (2,778 s on six threads).
+  check. It passed all nine steps on commit `7b39234` (2,778 s on six threads) and on `3f2b086`
+  (3,047 s on four threads and five sign-off jobs, beside run 5).
 - The hand-off views: LEF abstract and one timing model per corner (`make views`), each within
   12 ps of flat timing (`make check_views`), described in *Ruidoso-IWF integration*, section
   Hand-off views.
