@@ -82,7 +82,9 @@ The project's own checks ran on the rebuilt layout with freeze-3's figures: util
 transmit pin spread 2.115 ns slow and 1.117 ns fast, clock trees within their bounds in ``func``
 and ``shift`` at both corners (17,829 sinks), hold buffers 0.96%, shift-group IR 0.427%, 0.483%,
 0.508% and 0.063%, all eight chains flushed, 20 outputs known after reset, and no signal net
-wired above Metal5.
+wired above Metal5. The hand-off views, written again from this layout one corner a session,
+came within 12 ps of flat timing in every derated figure at all three corners (worst: the
+``e1_tx_data[0]`` late clock to output, 9.798 ns flat and 9.810 ns from the view, slow corner).
 
 Bench time
 ----------

@@ -66,8 +66,9 @@ Closed:
   floorplan check and its self-test, equivalence, early sign-off, the scan flush and the reset
   check. It passed all nine steps on commit `7b39234` (2,778 s on six threads) and on `3f2b086`
   (3,047 s on four threads and five sign-off jobs, beside run 5).
-- The hand-off views: LEF abstract and one timing model per corner (`make views`), each within
-  12 ps of flat timing (`make check_views`), described in *Ruidoso-IWF integration*, section
+- The hand-off views: LEF abstract and one timing model per corner (`make views`), each written
+  in a session of its own and within 12 ps of flat timing in its derated figures on the rebuilt
+  `freeze-3` layout (`make check_views`), described in *Ruidoso-IWF integration*, section
   Hand-off views.
 
 Open (each with its figure in `signoff/pending` or above):
