@@ -18,8 +18,9 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Draw at 2 um a pixel, because a coarser drawing leaves the standard cells
-# out, then scale the drawing down to a small file
+# out, then scale the drawing down to a small file. The time chunks are left
+# out, so the same layout gives the same file.
 set full [file rootname $::env(PICTURE_DEF)]_full.png
 save_image -resolution 2.0 $full
-exec magick $full -resize 800x800 -colors 64 $::env(PICTURE)
+exec magick $full -resize 800x800 -colors 64 -strip -define png:exclude-chunks=date,time $::env(PICTURE)
 puts "picture: $::env(PICTURE)"

@@ -82,7 +82,7 @@ def main():
                "-annotate", "+%d+%d" % (label_x, PIXELS - 16), "0 mV",
                "-annotate", "+4+%d" % (PIXELS + 6),
                "%s: worst %.2f mV at (%.0f, %.0f) um" % (arguments.title, peak, xs[place], ys[place]),
-               arguments.picture]
+               "-strip", "-define", "png:exclude-chunks=date,time", arguments.picture]
     subprocess.run(command, check=True)
     os.remove(raw)
     print("ir_picture: %s, worst %.2f mV at (%.1f, %.1f) um, %d pins" %
