@@ -230,7 +230,8 @@ Own findings
        mix is lossless for packets of up to 766 bytes. 1,500-byte packets
        need 192-byte fragments, or at most 1.8 ms. In the worst alignment the
        requirement to absorb 2 ms at 256-byte fragments with 1,500-byte
-       packets is not met, and this stays open.
+       packets is not met. It stays open as the
+       sign-off pending row ``pool_2ms_worst_alignment``.
      - ``+test=skew`` (passes): 766-byte packets with the late link first in
        every round and no loss, then 1,500-byte packets at the E1 rate with
        no loss only because the far end spreads its fragments by queue depth,
