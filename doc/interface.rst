@@ -5,7 +5,8 @@ Ruidoso-IWF joins sixteen E1 links to one RMII Ethernet port. This page gives
 everything that you can see at the pins: the ports, the line and frame
 formats, the host protocol, the registers and the counters. A testbench can be
 written from it alone. The structure behind it is given in
-*Ruidoso-IWF specification*.
+*Ruidoso-IWF specification*. The page describes release 1.1. Release 1.0
+differs only in what counter 123 counts, as the section Releases says.
 
 Ports
 -----
@@ -238,8 +239,8 @@ bundle number above 7 in a relay frame, is dropped and counted in 123.
 The tag of a register request is returned unchanged in its reply, and
 requests are executed in the order received. The configuration unit holds
 up to four replies that wait for the egress. A request that arrives while four
-replies wait is dropped with no effect, no reply and no count, so keep at
-most four requests without a reply. A reply and an Ethernet packet take turns
+replies wait is dropped with no effect and no reply, and is counted in 123,
+so keep at most four requests without a reply. A reply and an Ethernet packet take turns
 at the egress, so with long packets in the queue each reply waits for one
 packet, up to 123 µs for a 1,522-byte frame. Every other request gets exactly
 one reply, except as the Resets section states for an RMII domain reset.
@@ -384,7 +385,8 @@ free pool block counts in 64 + l and also in the counter of how it ended.
        VLAN of no enabled bundle
    * - 123
      - Ethernet frame for the chip with an EtherType or opcode that the chip
-       does not carry, an untagged IP frame, or a malformed host frame
+       does not carry, an untagged IP frame, or a malformed host frame, and
+       a register request dropped because four replies waited
    * - 124
      - Ethernet frame dropped because staging was full, or because its
        packet was too long for staging or a link queue
@@ -492,8 +494,8 @@ must accept every order.
        has stopped.
    * - Register requests
      - A request while four replies wait to be sent
-     - The request is dropped with no effect, no reply and no count. Keep at
-       most four requests without replies.
+     - The request is dropped with no effect and no reply, and counted once
+       in 123. Keep at most four requests without replies.
    * - Register requests
      - A request and an RMII domain reset
      - A request whose frame is still arriving when the reset starts is lost
@@ -648,3 +650,23 @@ s(P). Q is the fragment data that a full member queue holds, which depends on
 F (124 bytes at F = 128 with 12-bit numbers, and about 120 from 32 to 128).
 A line rate is n × 256 bytes per millisecond less the framing, MP header and
 inserted zeros of the fragments.
+
+Releases
+--------
+
+Both releases have the same pins, pads, floorplan and timing, and integration
+can place either. Release 1.1 is an ECO on the layout of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Release
+     - Difference
+   * - 1.0
+     - A register request that arrives while four replies wait is dropped
+       with no effect, no reply and no count. Counter 123 counts Ethernet
+       frames only.
+   * - 1.1
+     - Such a request is also counted once in 123, and has no other effect.
+       Counter 126 still counts executed requests only.

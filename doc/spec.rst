@@ -89,8 +89,8 @@ zeros, one bit on each transmit enable.
 
 The configuration unit (``config_regs``) executes the register requests that
 the classifier hands it and queues a reply for each, up to four. It drops a
-request that finds four replies waiting, and it holds the settings and the
-soft reset requests. The counters unit (``counters``) keeps 128 counters in
+request that finds four replies waiting, which release 1.1 counts in counter
+123, and it holds the settings and the soft reset requests. The counters unit (``counters``) keeps 128 counters in
 the spare words of the descriptor SRAM. Each counter collects its events in a
 small saturating count, and the unit adds that count to the counter's word
 with one read and one write.
