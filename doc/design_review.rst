@@ -88,9 +88,17 @@ Plan review
      - The release test sees the ingest write to its slot, and a fragment
        that arrives after the release has passed its number is rejected and
        freed.
-     - The pipeline model (passes), and ``+test=sequence`` (passes): a
-       fragment aimed at the cycle in which the loss timer expires, and the
-       model's case of ingest and release on one slot
+     - The pipeline model (passes), and ``+test=sequence`` (passes). A
+       bisection between one and two loss-timer units finds the last offset
+       at which fragment n+1 is still released, where its ingest meets the
+       release test that would declare it lost. A try at that offset must
+       end released and one a cycle later rejected, or the run fails (1,522
+       and 1,523 cycles after n+2 in every run). A runt frame counted on a
+       link outside the bundle keeps n+1's close from waiting for the
+       descriptor SRAM, so every try at one offset lands in the same cycle.
+       With the same-cycle bypass taken out of a copy of the resequencer, the
+       run fails. The model's case of ingest and release on one slot runs as
+       well.
    * - R7
      - After 2,101 fragments on link 0 only, link 1's last number 100 reads
        as later than the expected 2201 with 12-bit numbers, so 2201 is
@@ -252,12 +260,17 @@ Own findings
        reply.
      - low
      - The interface limits the host to four requests without replies.
-     - ``+test=skew`` (passes): five
-       requests behind a 1,500-byte packet while the window's release backs
-       up the egress. The four reads are answered, and the fifth, a write of
-       ``BUNDLE_TIMER`` 0, gets no reply and has no effect, and counters 123
-       and 126 do not count it. With the four-reply limit taken out of a copy
-       of the register unit, the run fails.
+       Release 1.1 also counts each dropped request in counter 123, so the
+       host can tell it from a frame lost on the wire (ECO 1).
+     - ``+test=skew`` (passes): five requests behind a 1,500-byte packet
+       while the window's release backs up the egress. The four reads of
+       counter 126 are answered, each counting the requests executed before
+       it. The fifth, a write of ``BUNDLE_TIMER`` 0, gets no reply and has no
+       effect, and counter 126 does not count it. Release 1.0's bench checks
+       that 123 does not count it either; release 1.1's bench (the ECO's test
+       patch) checks that 123 rises by exactly one, and fails on the release
+       1.0 RTL. With the four-reply limit taken out of a copy of the register
+       unit, the run fails.
    * - N4
      - A 2-link bundle at 2 ms with 256-byte fragments of all-ones data. The
        late fragment takes up to 1.26 ms on its line, so the wait is up to
@@ -303,3 +316,57 @@ Own findings
        all eight, and the ``model`` run, which fails on the resequencer from
        before the fix. The models pass with and without the fault (M3 of
        *Resequencer models*).
+
+ECO 1, release 1.1
+------------------
+
+Release 1.1 counts in counter 123 every register request that the
+configuration unit drops without a reply, and changes nothing else. The change
+was worked through the release 1.0 netlist before the layout work. It reads
+five register outputs: the classifier's ``config_request`` and
+``count_ethertype_drop``, and the configuration unit's ``request_valid`` and
+``reply_count[2:0]``. A request is refused when it arrives while
+``request_valid`` is set or ``reply_count`` is 4. It drives one pin: the input
+of the buffer by which ``count_ethertype_drop`` reaches counter 123's pending
+count, which then takes the ethertype drop or a refused request. It needs
+three cells (a NOR2 for the low count bits and two AND-OR gates, A21O), no
+flop, and no change to the clock trees, scan chains, ports or pins. Six
+existing nets gain or lose a pin, and three nets are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A refused request and an ethertype drop in the same cycle would add
+       only one event to counter 123.
+     - low
+     - None needed. The classifier raises ``config_request`` and
+       ``count_ethertype_drop`` from one decision about one frame, under
+       opposite results of its format test, so they are never high in the
+       same cycle.
+     - The equivalence proof of the ECO netlist against the patched RTL,
+       which ORs the two events as the netlist does
+   * - E2
+     - Counter 123's pending count holds three events between updates, and
+       refused requests could arrive faster than the other events.
+     - low
+     - None needed. A refused request is one host frame, like every other
+       event of counter 123, so the counter still sees at most one event per
+       minimum Ethernet frame (786 core cycles), as before.
+     - Reasoning only. No run sends refused requests back to back at the
+       frame rate.
+   * - E3
+     - A new cell on the counter path could break timing or hold in a test
+       mode.
+     - low
+     - None needed. The new paths run from five registers of ``clk_group2``
+       to counter 123's pending count on ``clk_group1``, both branches of
+       ``core_clk``, through two gates and about 0.6 mm of wire.
+     - The ECO's timing with sign-off's extraction and the release 1.1
+       sign-off, in every mode at both corners

@@ -385,8 +385,8 @@ free pool block counts in 64 + l and also in the counter of how it ended.
        VLAN of no enabled bundle
    * - 123
      - Ethernet frame for the chip with an EtherType or opcode that the chip
-       does not carry, an untagged IP frame, or a malformed host frame, and
-       a register request dropped because four replies waited
+       does not carry, an untagged IP frame, a malformed host frame, or a
+       register request that the configuration unit drops without a reply
    * - 124
      - Ethernet frame dropped because staging was full, or because its
        packet was too long for staging or a link queue
@@ -495,7 +495,7 @@ must accept every order.
    * - Register requests
      - A request while four replies wait to be sent
      - The request is dropped with no effect and no reply, and counted once
-       in 123. Keep at most four requests without replies.
+       in 123 but not in 126. Keep at most four requests without replies.
    * - Register requests
      - A request and an RMII domain reset
      - A request whose frame is still arriving when the reset starts is lost
