@@ -1,7 +1,7 @@
 # Equivalence of the placed netlist with the RTL
 
 EQUIVALENCE_NETLIST ?= $(OUT_DIR)/place_global.v
-EQUIVALENCE_DIR ?= build/eq/$(basename $(notdir $(EQUIVALENCE_NETLIST)))
+EQUIVALENCE_DIR ?= $(EQUIVALENCE_ROOT)/$(basename $(notdir $(EQUIVALENCE_NETLIST)))
 EQUIVALENCE_STAGES ?= $(OUT_DIR)/stages
 EQUIVALENCE_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -46,7 +46,7 @@ equivalence: $(EQUIVALENCE_DIR)/equivalent
 # can hide a real difference.
 # Bond pads are taken off the netlist's copy, because eqcheck refuses to drop a cell whose pin stands
 # on a signal port. They are metal alone, one instance to a line.
-$(EQUIVALENCE_DIR)/equivalent: $(EQUIVALENCE_NETLIST) design.json $(RTL_FILES) tools/eqcheck.yaml tools/equivalence.mk
+$(EQUIVALENCE_DIR)/equivalent: $(EQUIVALENCE_NETLIST) $(DESIGN) $(RTL_FILES) tools/eqcheck.yaml tools/equivalence.mk
 	@echo "equivalence: reference from the RTL"
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in/lib $(EQUIVALENCE_DIR)/in/stages

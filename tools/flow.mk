@@ -14,10 +14,6 @@ $(OUT_DIR)/synth.v: $(call stamp,rtl) $(call stamp,constraints) $(call stamp,syn
 	SYNTH_SDC=$(SDC) gatesyn tools/synth.tcl 2>&1 | tee $(call FLOW_LOG,synth)
 	@grep -E '^(cells|registers|area) ' $(call FLOW_LOG,synth)
 
-# Floorplan, pads, keep-out, SRAMs, scan flops and power grid
-.PHONY: floorplan
-floorplan: $(OUT_DIR)/floorplan.odb
-
 # Each stage reruns when the content of its own scripts changes
 LATE_SCRIPTS := flow/corners.tcl flow/cts.tcl flow/route_global.tcl flow/route.tcl flow/eco.tcl flow/final.tcl flow/gds.py flow/fill.py \
   flow/parasitics.tcl flow/reset_report.tcl
@@ -29,6 +25,13 @@ STAMP_eco := flow/eco.tcl flow/corners.tcl flow/parasitics.tcl
 STAMP_final := flow/final.tcl flow/corners.tcl flow/parasitics.tcl flow/reset_report.tcl flow/reset_nets.tcl
 STAMP_gds := flow/gds.py flow/fill.py
 STAMP_views := flow/views.tcl
+
+# The flow's stages, which an ECO's make leaves out: it takes release 1.0's final database instead
+ifeq ($(ECO),)
+
+# Floorplan, pads, keep-out, SRAMs, scan flops and power grid
+.PHONY: floorplan
+floorplan: $(OUT_DIR)/floorplan.odb
 
 $(OUT_DIR)/floorplan.odb: $(OUT_DIR)/synth.v $(call stamp,placement) $(call stamp,constraints)
 	@echo "floorplan: $(TOP)"
@@ -95,6 +98,8 @@ $(OUT_DIR)/final.def $(OUT_DIR)/final.odb $(OUT_DIR)/final.v $(OUT_DIR)/final.sp
 	$(LAYOUT) flow/final.tcl 2>&1 | tee $(call FLOW_LOG,final)
 	$(call RESET_REPORT,final)
 
+endif
+
 # GDS: the kit's cell layouts merged into the DEF, then the kit's seal ring
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -113,6 +118,9 @@ $(OUT_DIR)/final.gds: $(OUT_DIR)/final.def $(call stamp,gds)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd input=$(OUT_DIR)/filled.gds -rd output=$@ 2>&1 | tee -a $(call FLOW_LOG,gds)
 	@test -s $@
+
+# Pictures and the routed layout, which the ECO's make builds in its own way
+ifeq ($(ECO),)
 
 # Picture of the placed layout
 PICTURE := doc/images/placed.png
@@ -138,6 +146,8 @@ $(ROUTED_PICTURE): $(OUT_DIR)/final.def flow/picture.tcl
 .PHONY: final
 final: $(OUT_DIR)/final.gds $(ROUTED_PICTURE)
 
+endif
+
 # Hand-off views: the die's abstract, and a timing model of each locked corner,
 # each corner in a session of its own. VIEWS_SPEF_<corner> can name that
 # corner's own parasitics.
@@ -155,7 +165,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(OUT_DIR)/final.odb $(call stamp,views)
 	VIEW=abstract $(LAYOUT) flow/views.tcl 2>&1 | tee $(call FLOW_LOG,views_abstract)
 	@test -s $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(OUT_DIR)/final.v $(OUT_DIR)/final.spef $(VIEWS_SDC) $(call stamp,views)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(OUT_DIR)/final.v $(VIEWS_SPEF) $(VIEWS_SDC) $(call stamp,views)
 	@echo "views: timing model of $(TOP) at $*"
 	VIEW=$* VIEWS_SDC=$(VIEWS_SDC) VIEWS_SPEF=$(or $(VIEWS_SPEF_$*),$(VIEWS_SPEF)) \
 	  $(LAYOUT) flow/views.tcl 2>&1 | tee $(call FLOW_LOG,views_$*)
@@ -187,9 +197,11 @@ check_views_selftest: $(VIEW_FILES) scripts/check_views.tcl
 	else echo "check_views_selftest: the wrong corner's model did not fail on its figures"; exit 1; fi
 
 # Floorplan and scan targets on the placed design
+FLOORPLAN_LAYOUT ?= $(OUT_DIR)/place_global.def
+
 .PHONY: check_floorplan check-floorplan
-check_floorplan check-floorplan: $(OUT_DIR)/place_global.def
-	@echo "check_floorplan: $<"
+check_floorplan check-floorplan: $(FLOORPLAN_LAYOUT)
+	@echo "check_floorplan: $<$(PLACED_NOTE)"
 	CHECK_DEF=$< openroad -exit scripts/check_floorplan.tcl
 
 # The same check on a copy with a macro turned and a pad moved must fail

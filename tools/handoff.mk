@@ -1,6 +1,5 @@
 # Hand-off package
 
-HANDOFF_DIR := build/handoff
 HANDOFF_MODES := func capture shift
 HANDOFF_LOG = $(HANDOFF_DIR)/logs/$(1).log
 HANDOFF_SPEF = $(HANDOFF_DIR)/spef/$(TOP)_$(1).spef
@@ -20,6 +19,9 @@ HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef \
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR)"
+ifeq ($(ECO),)
+	+$(ECO_MAKE) handoff
+endif
 
 # GDS with seal ring and fill
 $(HANDOFF_DIR)/$(TOP).gds: $(OUT_DIR)/final.gds
@@ -48,8 +50,9 @@ $(HANDOFF_DIR)/spef/$(TOP)_%.spef: $(OUT_DIR)/final.def $(call stamp,handoff)
 	HANDOFF_CORNER=$* openroad -exit flow/handoff_parasitics.tcl 2>&1 | tee $(call HANDOFF_LOG,spef_$*)
 	@test -s $@
 
-# Timing models, from each corner's own parasitics
-$(foreach corner,$(VIEW_CORNERS),$(eval VIEWS_SPEF_$(corner) ?= $(call HANDOFF_SPEF,$(corner))))
+# Timing models, from each corner's own parasitics. These are set here, not taken from the
+# environment, where release 1.0's make leaves its own for the ECO's.
+$(foreach corner,$(VIEW_CORNERS),$(eval VIEWS_SPEF_$(corner) := $(call HANDOFF_SPEF,$(corner))))
 $(foreach corner,$(VIEW_CORNERS),$(eval export VIEWS_SPEF_$(corner)))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(VIEWS_DIR)/$(TOP)_$(corner).lib: $(VIEWS_SPEF_$(corner))))
 
@@ -113,6 +116,7 @@ check_handoff:
 	    if $(MAKE) --no-print-directory $$check; then echo "check_handoff: $$check pass"; \
 	    else echo "check_handoff: $$check FAIL"; status=1; fi; \
 	done; \
+	$(if $(ECO),,echo "check_handoff: $(ECO_NAME)"; $(ECO_MAKE) check_handoff || status=1;) \
 	exit $$status
 
 check_handoff_selftest:
@@ -129,7 +133,7 @@ handoff_equivalence: $(HANDOFF_DIR)/netlist/$(TOP).v $(HANDOFF_DIR)/netlist/$(TO
 	@status=0; \
 	for netlist in $^; do \
 	    $(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$$netlist \
-	        EQUIVALENCE_DIR=build/eq/handoff_$$(basename $$netlist .v) || status=1; \
+	        EQUIVALENCE_DIR=$(EQUIVALENCE_ROOT)/handoff_$$(basename $$netlist .v) || status=1; \
 	done; \
 	exit $$status
 
@@ -137,9 +141,9 @@ handoff_equivalence: $(HANDOFF_DIR)/netlist/$(TOP).v $(HANDOFF_DIR)/netlist/$(TO
 handoff_equivalence_selftest: $(HANDOFF_DIR)/netlist/$(TOP).v
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	python3 scripts/damage_netlist.py $< $(HANDOFF_CHECK_DIR)/damaged.v
-	@rm -f build/eq/handoff_damaged/equivalent
+	@rm -f $(EQUIVALENCE_ROOT)/handoff_damaged/equivalent
 	@if $(MAKE) --no-print-directory equivalence EQUIVALENCE_NETLIST=$(HANDOFF_CHECK_DIR)/damaged.v \
-	    EQUIVALENCE_DIR=build/eq/handoff_damaged > $(HANDOFF_CHECK_DIR)/equivalence_selftest.log 2>&1; then \
+	    EQUIVALENCE_DIR=$(EQUIVALENCE_ROOT)/handoff_damaged > $(HANDOFF_CHECK_DIR)/equivalence_selftest.log 2>&1; then \
 	    echo "handoff_equivalence_selftest: the damaged netlist passed"; exit 1; fi
 	@if grep -q 'Verdict: NOT-EQUIVALENT' $(HANDOFF_CHECK_DIR)/equivalence_selftest.log; then \
 	    echo "handoff_equivalence_selftest: the damaged netlist failed on a difference, as it must"; \
