@@ -7,17 +7,39 @@ SHELL := /bin/bash
 
 # Design
 TOP := ruidoso
-OUT_DIR := build/$(TOP)
 THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/layout.sdc
 MODE_SDC := constraints/func.sdc constraints/capture.sdc constraints/shift.sdc
-SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_OUT ?= build/signoff
 # Sign-off's simulations and checks run side by side, and their results do not depend on the count
 SIGNOFF_JOBS ?= $(THREADS)
+
+# Release 1.0 and ECO 1
+# Release 1.1 is ECO 1 on release 1.0's routed database. Its own make, with ECO=eco1, builds in a
+# folder of its own from patched copies of the RTL and bench, and has no rules for the layout flow.
+ECO_NAME := eco1
+ECO ?=
+ifeq ($(ECO),)
+OUT_DIR := build/$(TOP)
+DESIGN := design.json
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+HANDOFF_DIR := build/handoff
+CHECK_DIR := build/scripts
+EQUIVALENCE_ROOT := build/eq
+else
+RELEASE_DIR := build/$(TOP)
+OUT_DIR := build/$(ECO)
+DESIGN := $(OUT_DIR)/design.json
+SIGNOFF_CONFIG := signoff/$(TOP)_$(ECO).toml
+HANDOFF_DIR := $(OUT_DIR)/handoff
+CHECK_DIR := $(OUT_DIR)/scripts
+EQUIVALENCE_ROOT := $(OUT_DIR)/eq
+# Keep the ECO's sign-off results apart from release 1.0's, whatever folder the command line names
+override SIGNOFF_OUT := $(SIGNOFF_OUT)/$(ECO)
+endif
+RTL_FILES := $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))'))
 export THREADS PLATFORM_DIR SRAM_DIR OUT_DIR TOP RTL_FILES SDC
 
 # Content stamps
@@ -25,7 +47,7 @@ export THREADS PLATFORM_DIR SRAM_DIR OUT_DIR TOP RTL_FILES SDC
 # reruns after an edit, and not after a touch or a fresh checkout.
 STAMP_DIR := $(OUT_DIR)/stamps
 stamp = $(STAMP_DIR)/$(1).sha256
-STAMP_rtl := design.json $(RTL_FILES)
+STAMP_rtl := $(DESIGN) $(RTL_FILES)
 STAMP_constraints := $(SDC) $(MODE_SDC)
 STAMP_signoff := $(SIGNOFF_CONFIG) signoff/$(TOP).limits.toml
 
@@ -36,6 +58,40 @@ $(STAMP_DIR)/%.sha256: FORCE
 
 .PRECIOUS: $(STAMP_DIR)/%.sha256
 FORCE:
+
+# ECO sources
+# An ECO's make patches copies of rtl/, tb/ and model/ and lists them in its own design.json, which
+# scripts/eco_design.py generates from the release's. Make remakes the included file below before
+# anything else, and reads the makefiles again when it changed, so the file lists come from the
+# patched copies. A missing or empty patch fails.
+ifneq ($(ECO),)
+ECO_SOURCE_DIR := $(OUT_DIR)/src
+ECO_RTL_PATCH ?= eco/$(ECO)/rtl.patch
+ECO_TB_PATCH ?= eco/$(ECO)/tb.patch
+STAMP_sources := design.json $(sort $(shell find rtl tb model -type f)) scripts/eco_design.py \
+  $(wildcard $(ECO_RTL_PATCH) $(ECO_TB_PATCH))
+
+include $(OUT_DIR)/sources.mk
+
+$(OUT_DIR)/sources.mk: $(call stamp,sources)
+	@for patch in $(ECO_RTL_PATCH) $(ECO_TB_PATCH); do \
+	    test -s $$patch || { echo "sources: $$patch is missing or empty"; exit 1; }; \
+	done
+	@echo "sources: $(ECO) patches on copies of rtl, tb and model in $(ECO_SOURCE_DIR)"
+	rm -rf $(ECO_SOURCE_DIR)
+	mkdir -p $(ECO_SOURCE_DIR)
+	cp -r rtl tb model $(ECO_SOURCE_DIR)/
+	patch -p1 -F 0 --batch --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) -i $(abspath $(ECO_RTL_PATCH))
+	patch -p1 -F 0 --batch --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) -i $(abspath $(ECO_TB_PATCH))
+	python3 scripts/eco_design.py design.json $(ECO_SOURCE_DIR) $(DESIGN)
+	@echo "# $(ECO) sources, patched from $(ECO_RTL_PATCH) and $(ECO_TB_PATCH)" > $@
+
+.PHONY: sources
+sources: $(OUT_DIR)/sources.mk
+endif
+
+# ECO layout change, timing and proofs
+include tools/eco.mk
 
 # Layout flow and equivalence
 include tools/flow.mk
@@ -112,15 +168,22 @@ ci:
 # The project's own scripts run after the sign-off command, and every failure is reported.
 PROJECT_CHECKS := check_floorplan utilization tx_spread clock_tree hold_buffers shift_ir scan_shift timed_scan_shift \
   reset_xcheck signal_layers
+ifneq ($(ECO),)
+PROJECT_CHECKS += timing
+endif
 
 # The whole run writes its figures to the run table of sign-off figures
 SIGNOFF_RECORD ?= --record
 
-.PHONY: signoff
-signoff: $(OUT_DIR)/synth.v $(OUT_DIR)/final.def $(OUT_DIR)/final.gds
-	@echo "signoff: every check"
+SIGNOFF_INPUTS := $(OUT_DIR)/synth.v $(OUT_DIR)/final.def $(OUT_DIR)/final.gds
+
+# Sign-off command and project checks of this make's design
+.PHONY: signoff_run project_checks
+signoff_run: $(SIGNOFF_INPUTS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(TOP)
+
+project_checks:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$(TOP) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	    echo "signoff: $$check"; \
 	    $(MAKE) --no-print-directory $$check || status=1; \
@@ -128,10 +191,57 @@ signoff: $(OUT_DIR)/synth.v $(OUT_DIR)/final.def $(OUT_DIR)/final.gds
 	exit $$status
 
 # Release bars, on which an open item fails
-.PHONY: release
-release: $(OUT_DIR)/synth.v $(OUT_DIR)/final.def $(OUT_DIR)/final.gds
-	@echo "release: every check with the release bars"
+.PHONY: release_run
+release_run: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release
+
+.PHONY: signoff release
+ifeq ($(ECO),)
+# Judge release 1.0 and the ECO side by side, each with half of the jobs and a log of its own, then
+# run the project checks on each layout
+SIDE_JOBS := $(shell echo $$(( $(SIGNOFF_JOBS) > 1 ? $(SIGNOFF_JOBS) / 2 : 1 )))
+
+signoff: $(SIGNOFF_INPUTS)
+	@echo "signoff: every check of release 1.0 and $(ECO_NAME), side by side with $(SIDE_JOBS) jobs each"
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "signoff: logs in $(SIGNOFF_OUT)/signoff_$(TOP).log and $(SIGNOFF_OUT)/signoff_$(ECO_NAME).log"
+	@status=0; \
+	$(MAKE) --no-print-directory signoff_run SIGNOFF_JOBS=$(SIDE_JOBS) > $(SIGNOFF_OUT)/signoff_$(TOP).log 2>&1 & \
+	release_job=$$!; \
+	$(ECO_MAKE) signoff_run SIGNOFF_JOBS=$(SIDE_JOBS) > $(SIGNOFF_OUT)/signoff_$(ECO_NAME).log 2>&1 & \
+	eco_job=$$!; \
+	wait $$release_job || status=1; \
+	wait $$eco_job || status=1; \
+	cat $(SIGNOFF_OUT)/signoff_$(TOP).log $(SIGNOFF_OUT)/signoff_$(ECO_NAME).log; \
+	echo "signoff: project checks of release 1.0"; \
+	$(MAKE) --no-print-directory project_checks || status=1; \
+	echo "signoff: project checks of $(ECO_NAME)"; \
+	$(ECO_MAKE) project_checks || status=1; \
+	exit $$status
+
+release: $(SIGNOFF_INPUTS)
+	@echo "release: every check with the release bars, release 1.0 and $(ECO_NAME) side by side with $(SIDE_JOBS) jobs each"
+	@mkdir -p $(SIGNOFF_OUT)
+	@echo "release: logs in $(SIGNOFF_OUT)/release_$(TOP).log and $(SIGNOFF_OUT)/release_$(ECO_NAME).log"
+	@status=0; \
+	$(MAKE) --no-print-directory release_run SIGNOFF_JOBS=$(SIDE_JOBS) > $(SIGNOFF_OUT)/release_$(TOP).log 2>&1 & \
+	release_job=$$!; \
+	$(ECO_MAKE) release_run SIGNOFF_JOBS=$(SIDE_JOBS) > $(SIGNOFF_OUT)/release_$(ECO_NAME).log 2>&1 & \
+	eco_job=$$!; \
+	wait $$release_job || status=1; \
+	wait $$eco_job || status=1; \
+	cat $(SIGNOFF_OUT)/release_$(TOP).log $(SIGNOFF_OUT)/release_$(ECO_NAME).log; \
+	exit $$status
+else
+signoff: $(SIGNOFF_INPUTS)
+	@echo "signoff: every check of $(ECO)"
+	@status=0; \
+	$(MAKE) --no-print-directory signoff_run || status=1; \
+	$(MAKE) --no-print-directory project_checks || status=1; \
+	exit $$status
+
+release: release_run
+endif
 
 # Documents
 DOCS := $(wildcard doc/*.rst)
@@ -149,4 +259,8 @@ build/doc/%.html: doc/%.rst scripts/cells_by_unit.rst
 
 .PHONY: clean
 clean:
-	rm -rf $(OUT_DIR) build/ci build/doc build/scripts $(SIGNOFF_OUT)
+ifeq ($(ECO),)
+	rm -rf $(OUT_DIR) build/$(ECO_NAME) build/ci build/doc build/scripts $(SIGNOFF_OUT)
+else
+	rm -rf $(OUT_DIR) $(SIGNOFF_OUT)
+endif

@@ -2,7 +2,6 @@
 
 include tools/sim.mk
 
-CHECK_DIR := build/scripts
 LAYOUT ?= openroad -exit
 FINAL_DEF ?= $(OUT_DIR)/final.def
 FINAL_NETLIST ?= $(OUT_DIR)/final.v
@@ -72,7 +71,7 @@ utilization_run = UTILIZATION_LAYOUT=$(1) UTILIZATION_TARGET=$(UTILIZATION_TARGE
   UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) $(LAYOUT) scripts/utilization.tcl
 
 utilization: $(UTILIZATION_LAYOUT)
-	@echo "utilization: $<"
+	@echo "utilization: $<$(PLACED_NOTE)"
 	$(call check_log,utilization,utilization,$(call utilization_run,$<))
 
 utilization-selftest: $(UTILIZATION_LAYOUT)
@@ -173,9 +172,9 @@ xcheck_netlist_run = printf '%s\n' scripts/reset_xcheck_tb.sv $(1) scripts/bondp
 # Run the bench runs that start the resequencer from reset in four states on the RTL
 # A run passes only on a zero exit, which every failed assertion prevents, and its own BENCH PASS.
 XCHECK_BENCH_RUNS := resets sequence model
-BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))')
+BENCH_TOP := $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])'))
+BENCH_FILES := $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))'))
+BENCH_INCLUDES := $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["inc"]))'))
 xcheck_bench_run = printf '%s\n' $(RTL_FILES) $(KIT_MODELS) $(addprefix -I,$(BENCH_INCLUDES)) $(BENCH_FILES) \
     > $(CHECK_DIR)/xcheck/bench.f && \
   echo "xcheck: bench run $(1) in four states" && \
