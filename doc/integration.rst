@@ -17,6 +17,14 @@ holds the keep-out's fill in a cell of its own. Its whole sign-off run passes
 static IR drop, equivalence and the testbench on the final netlist, and it
 ends open on one item, which the section Not signed off describes.
 
+Release 1.1 is the same die with three more gates, added by an ECO on the
+release 1.0 layout so that counter 123 also counts the register requests
+that the chip drops (*Ruidoso-IWF interface*, section Releases). Its pads,
+pins, outline, clock trees and every release 1.0 cell are unchanged, and
+its timing equals release 1.0's in every mode and corner, so you can place
+either release with these notes. The hand-off package of each is built by
+``make handoff``, release 1.1's in ``build/eco1/handoff``.
+
 Pad ring
 --------
 

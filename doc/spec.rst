@@ -17,7 +17,9 @@ reads as arguments (commit ``6972698``, whose synthesized netlist equals
 76,809 cells, of which 17,791 are registers, as the Cell count section
 derives. All eleven testbench runs pass on it in the sign-off of the release 1.0
 layout (run record *Closure and release 1.0*), with 98.46% line and 97.57%
-branch coverage.
+branch coverage. Release 1.1 adds three gates to that layout by an ECO, so
+that counter 123 also counts the register requests that the configuration
+unit drops (run record *ECO 1 and release 1.1*).
 
 What you can see at the pins, the registers and the counters is specified in
 *Ruidoso-IWF interface*, and a testbench is written from that document. This
