@@ -208,3 +208,14 @@ uncommitted working tree that the run synthesized, on 2026-12-20.
      - 0
      - 3,369,489
      - Closure and release 1.0
+   * - ``release-1.1``
+     - ``e5917c3`` (RTL ``6972698``, and ECO 1's patch)
+     - 76,809; ECO synthesis 76,961, layout 3 cells added
+     - release 1.0 GDS again from an empty build, ECO 1 on it, whole sign-off of both ``OPEN`` on the tool row
+     - sign-off +0.259, both
+     - sign-off 0, both
+     - sign-off +0.098, both
+     - 727 in release 1.0; the ECO's incremental route reported none
+     - 0, both
+     - 3,369,489 and 3,369,526
+     - ECO 1 and release 1.1
