@@ -155,6 +155,13 @@ from the ``ALLOCATE`` cycle that loads ``new_block``, so a value taken in ``LOAD
 The mutant is therefore equivalent at the pins and no test can catch it; sign-off did not prove
 it so.
 
+``make handoff check_handoff`` then wrote both packages, 15 files each, and every check passed on
+both: both netlists of each equal their RTL, each corner's parasitics give their own sign-off
+run's 18 worst-slack figures within 5 ps, each timing model passes the view check at every
+corner, and both pinouts hold the 79 pads in the specification's order. The clean checkout
+stayed unchanged after all of this but for ``runs/signoff.csv``, which the two ``--record`` runs
+extended; the routed layout picture came out identical to the committed one.
+
 The project checks passed on both layouts: utilization 53.23%, transmit pin spread 2.233 ns and
 1.167 ns, clock trees, hold buffers 0.87%, shift IR at most 0.537%, scan flush with no delay and
 with the slow and fast SDF, the reset check with the RTL, netlist and three four-state bench runs

@@ -5,16 +5,21 @@ Ruidoso-IWF joins sixteen E1 links, grouped in up to eight multilink PPP bundles
 packets and sends them as VLAN-tagged frames, and it cuts frames from Ethernet into fragments over
 the member links of their bundle. A host configures it with frames of EtherType 0x88B5. The chip
 is one flat level, `ruidoso`, in IHP SG13G2 with 79 pads and ten 512x32 SRAMs, clocked at
-116.736 MHz (8.566 ns), 57 times the E1 bit rate.
+116.736 MHz (8.566 ns), 57 times the E1 bit rate. Release 1.1 is the same die with three more
+gates, added by an ECO on the release 1.0 layout, so that counter 123 also counts the register
+requests that the chip drops.
 
 <img src="doc/images/routed.png" alt="Routed layout" width="320">
 
 ## Targets and results
 
-Every figure comes from release 1.0: a clean checkout of commit `eb44f44`, whose layout was
-built from an empty build folder with `make final THREADS=8` and judged by the runs that the run
-record *Closure and release 1.0* describes. The commits after `eb44f44` change only documents, run
-records and the reasons given in `signoff/pending`.
+The figures of release 1.0 come from a clean checkout of commit `eb44f44`, whose layout was built
+from an empty build folder with `make final THREADS=8` and judged by the runs that the run record
+*Closure and release 1.0* describes. The figures of release 1.1 come from a clean checkout of
+commit `e5917c3`, which built release 1.0's layout again from an empty build folder (byte for
+byte the same DEF), ran ECO 1 on it and judged both designs (run record *ECO 1 and release 1.1*).
+The last two rows give release 1.1's figures, with the ECO's three cells on top of release 1.0's
+76,781 and every timing figure equal to release 1.0's.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -38,22 +43,29 @@ records and the reasons given in `signoff/pending`.
 | RTL against the final netlist, equivalence | pass | pass | release sign-off |
 | Port budgets, electrical limits, clocks | as locked | pass | release sign-off |
 | Signal routing on Metal1 to Metal5 | Metal5 at most | no signal wire above Metal5; sign-off's item reads the bond pad pins (listed as a tool item) | release signal layer check, release sign-off |
+| Release 1.1: ECO on the frozen layout | no cell moved, at most 3 added and 3 removed, nets rerouted bounded | 0 moved, 3 added, 0 removed or resized, 10 nets rerouted; ports, pins, pin order, outline, clock trees and placement unchanged | release 1.1 sign-off (`frozen`, goals) |
+| Release 1.1: everything else | release 1.0's limits | equal to release 1.0 in every timing figure of every mode and corner; DRC 0, LVS 25 of 25, IR 0.51%, 86.58 mW; bench passes (402 s), coverage 98.46% and 97.57%, mutants 28 of 30 and 18 of 20; the ECO netlist proved equal to the patched RTL | release 1.1 sign-off, ECO timing |
 
 ## Sign-off status
 
-**The design is not signed off.** The whole sign-off run of the release checkout (`make
-signoff`) ends `SIGNOFF OPEN`: 28 checks pass and only the routing check's layer item fails,
-which `signoff/pending` lists as a fault of the check. The same run with the release bars
-(`make release`) ends `SIGNOFF FAIL` on that item alone, since a release run allows nothing open.
-Two items stay open:
+**Neither release is signed off.** In the release 1.1 runs, the whole sign-off of release 1.0
+ends `SIGNOFF OPEN` with 28 checks passed, and that of release 1.1 ends `SIGNOFF OPEN` with 29
+passed (its `frozen` check too). In both only the routing check's layer item fails, which
+`signoff/pending` lists as a fault of the check. Release 1.0's own runs on `eb44f44` gave the same
+verdict, and its run with the release bars (`make release`) ended `SIGNOFF FAIL` on that item
+alone, since a release run allows nothing open. These items stay open:
 
 - The routing check reads the 61 port nets as wired above Metal5, because each net's pin is its
   bond pad on TopMetal2 at the die edge. The nets have no wire above Metal5, and the project's
   signal layer check, which reads every signal wire and via of the final layout, stands in for
-  the item and passes. Sign-off 1.6d, the newest on this machine, gave the same reading again.
-- The testbench takes 442 s against 40 s. Its eleven runs need 35.4 ms of chip time, and the
-  simulator reaches about 80 µs of it a second. Three attempts are recorded in the run record
-  *Bench time, third attempt* and in `signoff/pending`.
+  the item and passes on both releases. Sign-off 1.6d, the newest on this machine, gave the same
+  reading again on both.
+- The testbench takes 385 s (release 1.0) and 402 s (release 1.1) against 40 s. Its eleven runs
+  need 35.1 ms of chip time, and the simulator reaches about 90 µs of it a second. Three attempts
+  are recorded in the run record *Bench time, third attempt* and in `signoff/pending`.
+- 2 ms of differential delay with 256-byte fragments and 1,500-byte packets needs 407 pool blocks
+  in the worst alignment, against 384 (`pool_2ms_worst_alignment` in `signoff/pending`, review
+  table N1).
 
 ## Release 1.0
 
@@ -73,6 +85,26 @@ and holds each view to the layout.
 | Specification, interface, integration notes, review table, models | `doc/` |
 | Run records and the sign-off figures | `runs/` |
 
+## Release 1.1
+
+Release 1.1 is ECO 1 on release 1.0's routed database, at commit `e5917c3` with the documents
+and records that follow it. Release 1.0's RTL (which the sign-off lock holds) and scripts stay as
+they are, so `make final` still builds release 1.0, and `make eco1` then builds release 1.1 from it:
+patched copies of the RTL and testbench in `build/eco1`, their synthesis, the layout change,
+fill, seal ring and GDS, its timing against release 1.0 with parasitics extracted as sign-off
+extracts them, and proofs that the new netlist and synthesis equal the patched RTL. `make signoff`
+judges both designs side by side and runs the project checks on both layouts, and `make handoff
+check_handoff` writes and checks both packages (release 1.1's in `build/eco1/handoff/`).
+
+| Item | Where |
+|---|---|
+| RTL change, as a patch to a copy of `rtl/` | `eco/eco1/rtl.patch` |
+| Testbench change (the N3 case counts the dropped request in 123) | `eco/eco1/tb.patch` |
+| Layout change on release 1.0's final database | `eco/eco1/layout.tcl`, `make eco1` |
+| Sign-off configuration with the `[frozen]` table and the ECO's goals | `signoff/ruidoso_eco1.toml` |
+| Function of each release | *Ruidoso-IWF interface*, section Releases |
+| Review of the change | *Ruidoso-IWF design review*, section ECO 1, release 1.1 |
+
 ## Closed and open
 
 Closed:
@@ -82,25 +114,35 @@ Closed:
 - The complete RTL at full size, frozen at commit `4eebcbf` with `WINDOW` = 64, and three later
   edits that change no function, the last proved by equivalence (*Ruidoso-IWF specification*,
   section Cell count, gives the cells and flops of each unit).
-- The testbench, with the N3 case of five register requests behind a busy egress. All eleven runs
-  pass on the RTL, in gatesim on both netlists from four starts, and three of them in four
-  states in the reset check.
+- The testbench, with the N3 case of five register requests behind a busy egress, and the R6
+  case aimed at the loss timer's exact cycle in every run (1,522 cycles after fragment n+2, the
+  next cycle rejected). All eleven runs pass on the RTL, in gatesim on both netlists from four
+  starts, and three of them in four states in the reset check, for both releases.
 - The flow from synthesis to GDS, with scan in eight chains and four groups, designed reset
   trees, test-mode repair, a scripted routed ECO, fill with the keep-out's fill in a cell of its
   own, and seal ring. Each stage reruns when the content of its inputs changes.
-- The hand-off package (`make handoff`) and its checks (`make check_handoff`): both netlists
-  equal the RTL, each corner's parasitics give sign-off's worst slack within 5 ps, each timing
-  model stays within 25 ps of flat timing, and the pinout matches the specification.
+- The hand-off packages of both releases (`make handoff`) and their checks (`make
+  check_handoff`): both netlists of each equal their RTL, each corner's parasitics give their
+  sign-off run's worst slack within 5 ps, each timing model stays within 25 ps of flat timing, and
+  the pinout matches the specification (release 1.1 runs).
 - The scan flush with the routed delays of the slow and fast corners (`make timed_scan_shift`),
-  which passes with no timing check violation.
+  which passes with no timing check violation on both releases.
+- Release 1.1 (ECO 1): the RTL and test patches, the layout change on release 1.0's database,
+  its own sign-off configuration with `[frozen]` and goals, all of them met, and both designs
+  judged by one `make signoff`.
+- The layout and drop pictures carry no time stamp, so a rebuild leaves them unchanged.
 - `make ci`, with the function checks beside the flow: all nine steps pass (commit `194daa7`).
 
 Open (each with its figure in `signoff/pending` or above): the routing check's layer item (a
-tool item) and the bench time, as the status above says. Also open:
+tool item), the bench time and the pool's worst alignment at 2 ms, as the status above says. Also
+open:
 
-- 2 ms of differential delay with 256-byte fragments and 1,500-byte packets needs 407 pool
-  blocks in the worst alignment, against 384 (see the review table).
 - The kit's extra DRC decks are left out of the runs, as a release of this size leaves them out.
+- Release 1.1's mutants add survivor 4 (the pool writer's `new_block[0]` stuck at 0 in its `LOAD`
+  branch). The value is never read, so no test can catch it, but sign-off did not prove it
+  equivalent (run record *ECO 1 and release 1.1*).
+- CI does not apply the ECO's patches, so a testbench change that breaks `eco/eco1/tb.patch`
+  shows only in `make eco1`.
 - `make ci` takes 1,310 s (22 minutes) against its 20-minute aim: `.ci/run` on a clean clone of
   commit `194daa7` passed all nine steps on 15 cores (four threads for the flow, eleven jobs for
   the function checks beside it). It took 2,778 s on six threads before the function checks ran
@@ -119,9 +161,10 @@ pictures) and, for `make model` only, rumur. Paths come from `PDK_ROOT` (the IHP
 | `make ci` | Sign-off's lock, design, bench, coverage and mutants checks, beside the flow to global placement, the floorplan check and its self-test, equivalence, early sign-off, the scan flush and the reset check |
 | `make place` | Synthesis, floorplan, global placement with scan stitching, reset trees, placement |
 | `make final` | Clock trees, routing, the routed ECO, fill, seal ring and GDS, from the placement |
-| `make signoff` | The whole sign-off run, which writes its figures to `runs/signoff.csv`, and every project check on the final layout |
-| `make release` | The whole sign-off run with the release bars, on which an open item fails |
-| `make handoff check_handoff` | The hand-off package from the final layout and a sign-off run's report, and the check of each view |
+| `make eco1` | Release 1.1 from release 1.0's final database: patched copies, synthesis, layout change, GDS, timing against release 1.0 and equivalence |
+| `make signoff` | The whole sign-off runs of release 1.0 and release 1.1 side by side, which write their figures to `runs/signoff.csv`, and every project check on both final layouts |
+| `make release` | The same two runs with the release bars, on which an open item fails |
+| `make handoff check_handoff` | The hand-off packages of both releases from their final layouts and sign-off reports, and the check of each view |
 | `make script-checks scripts-selftest` | The project's own checks and their self-tests |
 | `make model` | The two resequencer protocol models (outside CI) |
 | `make docs` | The documents as HTML |
@@ -142,4 +185,5 @@ by default; CI gives it the cores that the flow leaves).
 | `signoff/` | Sign-off configuration, the locked limits and the open items (`signoff/pending`) |
 | `doc/` | Specification, interface, integration notes, pinout, models and the review table |
 | `runs/` | Run table and records of the runs that decided something |
+| `eco/` | Each ECO's RTL and testbench patches and its layout script |
 | `tools/` | What names the tools: synthesis script, make includes, versions |
