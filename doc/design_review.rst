@@ -350,8 +350,8 @@ existing nets gain or lose a pin, and three nets are new.
        ``count_ethertype_drop`` from one decision about one frame, under
        opposite results of its format test, so they are never high in the
        same cycle.
-     - The equivalence proof of the ECO netlist against the patched RTL,
-       which ORs the two events as the netlist does
+     - The equivalence proof of the ECO netlist against the patched RTL
+       (passes), which ORs the two events as the netlist does
    * - E2
      - Counter 123's pending count holds three events between updates, and
        refused requests could arrive faster than the other events.
@@ -369,4 +369,5 @@ existing nets gain or lose a pin, and three nets are new.
        to counter 123's pending count on ``clk_group1``, both branches of
        ``core_clk``, through two gates and about 0.6 mm of wire.
      - The ECO's timing with sign-off's extraction and the release 1.1
-       sign-off, in every mode at both corners
+       sign-off, in every mode at both corners (both pass, with every worst
+       slack equal to release 1.0's)

@@ -131,7 +131,7 @@ Closed:
   its own sign-off configuration with `[frozen]` and goals, all of them met, and both designs
   judged by one `make signoff`.
 - The layout and drop pictures carry no time stamp, so a rebuild leaves them unchanged.
-- `make ci`, with the function checks beside the flow: all nine steps pass (commit `194daa7`).
+- `make ci`, with the function checks beside the flow: all nine steps pass (commit `c7038c9`).
 
 Open (each with its figure in `signoff/pending` or above): the routing check's layer item (a
 tool item), the bench time and the pool's worst alignment at 2 ms, as the status above says. Also
@@ -143,10 +143,10 @@ open:
   equivalent (run record *ECO 1 and release 1.1*).
 - CI does not apply the ECO's patches, so a testbench change that breaks `eco/eco1/tb.patch`
   shows only in `make eco1`.
-- `make ci` takes 1,310 s (22 minutes) against its 20-minute aim: `.ci/run` on a clean clone of
-  commit `194daa7` passed all nine steps on 15 cores (four threads for the flow, eleven jobs for
-  the function checks beside it). It took 2,778 s on six threads before the function checks ran
-  beside the flow and the bench was shortened. The mutants check alone takes 1,302 s.
+- `make ci` misses its 20-minute aim. `.ci/run` on a clean clone of commit `c7038c9`, with an
+  empty home folder, passed all nine steps in 1,866 s on two threads for the flow and six jobs
+  for the function checks, run beside the release 1.1 hand-off; the mutants check took 1,858 s of
+  it. On all 15 cores (four threads and eleven jobs) commit `194daa7` took 1,310 s.
 
 ## Using the repository
 
