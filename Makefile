@@ -121,7 +121,7 @@ early: $(OUT_DIR)/place_global.def
 # Continuous integration
 # Every step runs, so one report shows all failures. The function checks run beside the flow and the
 # steps that follow it, which need its placed design.
-CI_FLOW_STEPS := place_global check_floorplan check-floorplan-selftest equivalence early ci_scan_shift ci_reset_xcheck
+CI_FLOW_STEPS := place_global check_floorplan check-floorplan-selftest equivalence early ci_scan_shift ci_reset_xcheck ci_eco1
 CI_STEPS := function $(CI_FLOW_STEPS)
 CI_RESULTS ?= build/ci/results.txt
 CI_FUNCTION_LOG := build/ci/function.log
@@ -133,6 +133,11 @@ ci_scan_shift:
 
 ci_reset_xcheck:
 	$(MAKE) --no-print-directory reset_xcheck XCHECK_NETLIST=$(OUT_DIR)/place_global.v
+
+# ECO 1's patches on the present RTL and bench, and the patched bench, on the flow's share of cores
+.PHONY: ci_eco1
+ci_eco1:
+	$(MAKE) --no-print-directory $(ECO_NAME)_function FUNCTION_CHECKS=lock,design,bench SIGNOFF_JOBS=$(THREADS)
 
 .PHONY: ci
 ci:

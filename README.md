@@ -141,8 +141,6 @@ open:
 - Release 1.1's mutants add survivor 4 (the pool writer's `new_block[0]` stuck at 0 in its `LOAD`
   branch). The value is never read, so no test can catch it, but sign-off did not prove it
   equivalent (run record *ECO 1 and release 1.1*).
-- CI does not apply the ECO's patches, so a testbench change that breaks `eco/eco1/tb.patch`
-  shows only in `make eco1`.
 - `make ci` misses its 20-minute aim. `.ci/run` on a clean clone of commit `c7038c9`, with an
   empty home folder, passed all nine steps in 1,866 s on two threads for the flow and six jobs
   for the function checks, run beside the release 1.1 hand-off; the mutants check took 1,858 s of
@@ -158,7 +156,7 @@ pictures) and, for `make model` only, rumur. Paths come from `PDK_ROOT` (the IHP
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: installs what CI uses and runs `make ci` |
-| `make ci` | Sign-off's lock, design, bench, coverage and mutants checks, beside the flow to global placement, the floorplan check and its self-test, equivalence, early sign-off, the scan flush and the reset check |
+| `make ci` | Sign-off's lock, design, bench, coverage and mutants checks, beside the flow to global placement, the floorplan check and its self-test, equivalence, early sign-off, the scan flush, the reset check, and ECO 1's patches with sign-off's lock, design and bench checks on the patched copies |
 | `make place` | Synthesis, floorplan, global placement with scan stitching, reset trees, placement |
 | `make final` | Clock trees, routing, the routed ECO, fill, seal ring and GDS, from the placement |
 | `make eco1` | Release 1.1 from release 1.0's final database: patched copies, synthesis, layout change, GDS, timing against release 1.0 and equivalence |
