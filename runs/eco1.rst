@@ -172,5 +172,5 @@ Unchecked
 ---------
 
 The kit's extra DRC decks were left out, as in every earlier run. No testbench run sends refused
-requests back to back at the frame rate (review table E2). CI does not apply the ECO's patches,
-so a change to ``tb/`` that breaks ``eco/eco1/tb.patch`` shows only in the ECO's make.
+requests back to back at the frame rate (review table E2). CI of the release commit did not apply the ECO's patches;
+commit ``3179ecf`` adds them and the patched bench to ``make ci``.

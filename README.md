@@ -131,7 +131,8 @@ Closed:
   its own sign-off configuration with `[frozen]` and goals, all of them met, and both designs
   judged by one `make signoff`.
 - The layout and drop pictures carry no time stamp, so a rebuild leaves them unchanged.
-- `make ci`, with the function checks beside the flow: all nine steps pass (commit `c7038c9`).
+- `make ci`, with the function checks beside the flow and ECO 1's patched bench: all ten steps
+  pass (commit `3179ecf`).
 
 Open (each with its figure in `signoff/pending` or above): the routing check's layer item (a
 tool item), the bench time and the pool's worst alignment at 2 ms, as the status above says. Also
@@ -141,10 +142,10 @@ open:
 - Release 1.1's mutants add survivor 4 (the pool writer's `new_block[0]` stuck at 0 in its `LOAD`
   branch). The value is never read, so no test can catch it, but sign-off did not prove it
   equivalent (run record *ECO 1 and release 1.1*).
-- `make ci` misses its 20-minute aim. `.ci/run` on a clean clone of commit `c7038c9`, with an
-  empty home folder, passed all nine steps in 1,866 s on two threads for the flow and six jobs
-  for the function checks, run beside the release 1.1 hand-off; the mutants check took 1,858 s of
-  it. On all 15 cores (four threads and eleven jobs) commit `194daa7` took 1,310 s.
+- `make ci` misses its 20-minute aim. `.ci/run` on a clean clone of commit `3179ecf`, with an
+  empty home folder, passed all ten steps in 1,319 s on 15 cores (four threads for the flow and
+  eleven jobs for the function checks beside it); the mutants check took 1,312 s of it, and
+  ECO 1's step 216 s on the flow's side.
 
 ## Using the repository
 
