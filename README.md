@@ -88,7 +88,9 @@ and holds each view to the layout.
 ## Release 1.1
 
 Release 1.1 is ECO 1 on release 1.0's routed database, at commit `e5917c3` with the documents
-and records that follow it. Release 1.0's RTL (which the sign-off lock holds) and scripts stay as
+and records that follow it. Of the later commits, only `3179ecf` touches a build file: it adds
+ECO 1's patches and patched bench to `make ci`, and leaves every target of the release runs as it
+was. Release 1.0's RTL (which the sign-off lock holds) and scripts stay as
 they are, so `make final` still builds release 1.0, and `make eco1` then builds release 1.1 from it:
 patched copies of the RTL and testbench in `build/eco1`, their synthesis, the layout change,
 fill, seal ring and GDS, its timing against release 1.0 with parasitics extracted as sign-off
