@@ -26,9 +26,6 @@ STAMP_final := flow/final.tcl flow/corners.tcl flow/parasitics.tcl flow/reset_re
 STAMP_gds := flow/gds.py flow/fill.py
 STAMP_views := flow/views.tcl
 
-# The flow's stages, which an ECO's make leaves out: it takes release 1.0's final database instead
-ifeq ($(ECO),)
-
 # Floorplan, pads, keep-out, SRAMs, scan flops and power grid
 .PHONY: floorplan
 floorplan: $(OUT_DIR)/floorplan.odb
@@ -98,8 +95,6 @@ $(OUT_DIR)/final.def $(OUT_DIR)/final.odb $(OUT_DIR)/final.v $(OUT_DIR)/final.sp
 	$(LAYOUT) flow/final.tcl 2>&1 | tee $(call FLOW_LOG,final)
 	$(call RESET_REPORT,final)
 
-endif
-
 # GDS: the kit's cell layouts merged into the DEF, then the kit's seal ring
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -118,9 +113,6 @@ $(OUT_DIR)/final.gds: $(OUT_DIR)/final.def $(call stamp,gds)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
 	  -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd input=$(OUT_DIR)/filled.gds -rd output=$@ 2>&1 | tee -a $(call FLOW_LOG,gds)
 	@test -s $@
-
-# Pictures and the routed layout, which the ECO's make builds in its own way
-ifeq ($(ECO),)
 
 # Picture of the placed layout
 PICTURE := doc/images/placed.png
@@ -145,8 +137,6 @@ $(ROUTED_PICTURE): $(OUT_DIR)/final.def flow/picture.tcl
 # Routed layout, GDS and picture
 .PHONY: final
 final: $(OUT_DIR)/final.gds $(ROUTED_PICTURE)
-
-endif
 
 # Hand-off views: the die's abstract, and a timing model of each locked corner,
 # each corner in a session of its own. VIEWS_SPEF_<corner> can name that

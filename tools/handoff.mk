@@ -19,9 +19,6 @@ HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef \
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR)"
-ifeq ($(ECO),)
-	+$(ECO_MAKE) handoff
-endif
 
 # GDS with seal ring and fill
 $(HANDOFF_DIR)/$(TOP).gds: $(OUT_DIR)/final.gds
@@ -50,8 +47,7 @@ $(HANDOFF_DIR)/spef/$(TOP)_%.spef: $(OUT_DIR)/final.def $(call stamp,handoff)
 	HANDOFF_CORNER=$* openroad -exit flow/handoff_parasitics.tcl 2>&1 | tee $(call HANDOFF_LOG,spef_$*)
 	@test -s $@
 
-# Timing models, from each corner's own parasitics. These are set here, not taken from the
-# environment, where release 1.0's make leaves its own for the ECO's.
+# Timing models, from each corner's own parasitics
 $(foreach corner,$(VIEW_CORNERS),$(eval VIEWS_SPEF_$(corner) := $(call HANDOFF_SPEF,$(corner))))
 $(foreach corner,$(VIEW_CORNERS),$(eval export VIEWS_SPEF_$(corner)))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(VIEWS_DIR)/$(TOP)_$(corner).lib: $(VIEWS_SPEF_$(corner))))
@@ -116,7 +112,6 @@ check_handoff:
 	    if $(MAKE) --no-print-directory $$check; then echo "check_handoff: $$check pass"; \
 	    else echo "check_handoff: $$check FAIL"; status=1; fi; \
 	done; \
-	$(if $(ECO),,echo "check_handoff: $(ECO_NAME)"; $(ECO_MAKE) check_handoff || status=1;) \
 	exit $$status
 
 check_handoff_selftest:
