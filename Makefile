@@ -16,29 +16,12 @@ SIGNOFF_OUT ?= build/signoff
 # Sign-off's simulations and checks run side by side, and their results do not depend on the count
 SIGNOFF_JOBS ?= $(THREADS)
 
-# Release 1.0 and ECO 1
-# Release 1.1 is ECO 1 on release 1.0's routed database. Its own make, with ECO=eco1, builds in a
-# folder of its own from patched copies of the RTL and bench, and has no rules for the layout flow.
-ECO_NAME := eco1
-ECO ?=
-ifeq ($(ECO),)
 OUT_DIR := build/$(TOP)
 DESIGN := design.json
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 HANDOFF_DIR := build/handoff
 CHECK_DIR := build/scripts
 EQUIVALENCE_ROOT := build/eq
-else
-RELEASE_DIR := build/$(TOP)
-OUT_DIR := build/$(ECO)
-DESIGN := $(OUT_DIR)/design.json
-SIGNOFF_CONFIG := signoff/$(TOP)_$(ECO).toml
-HANDOFF_DIR := $(OUT_DIR)/handoff
-CHECK_DIR := $(OUT_DIR)/scripts
-EQUIVALENCE_ROOT := $(OUT_DIR)/eq
-# Keep the ECO's sign-off results apart from release 1.0's, whatever folder the command line names
-override SIGNOFF_OUT := $(SIGNOFF_OUT)/$(ECO)
-endif
 RTL_FILES := $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))'))
 export THREADS PLATFORM_DIR SRAM_DIR OUT_DIR TOP RTL_FILES SDC
 
@@ -58,40 +41,6 @@ $(STAMP_DIR)/%.sha256: FORCE
 
 .PRECIOUS: $(STAMP_DIR)/%.sha256
 FORCE:
-
-# ECO sources
-# An ECO's make patches copies of rtl/, tb/ and model/ and lists them in its own design.json, which
-# scripts/eco_design.py generates from the release's. Make remakes the included file below before
-# anything else, and reads the makefiles again when it changed, so the file lists come from the
-# patched copies. A missing or empty patch fails.
-ifneq ($(ECO),)
-ECO_SOURCE_DIR := $(OUT_DIR)/src
-ECO_RTL_PATCH ?= eco/$(ECO)/rtl.patch
-ECO_TB_PATCH ?= eco/$(ECO)/tb.patch
-STAMP_sources := design.json $(sort $(shell find rtl tb model -type f)) scripts/eco_design.py \
-  $(wildcard $(ECO_RTL_PATCH) $(ECO_TB_PATCH))
-
-include $(OUT_DIR)/sources.mk
-
-$(OUT_DIR)/sources.mk: $(call stamp,sources)
-	@for patch in $(ECO_RTL_PATCH) $(ECO_TB_PATCH); do \
-	    test -s $$patch || { echo "sources: $$patch is missing or empty"; exit 1; }; \
-	done
-	@echo "sources: $(ECO) patches on copies of rtl, tb and model in $(ECO_SOURCE_DIR)"
-	rm -rf $(ECO_SOURCE_DIR)
-	mkdir -p $(ECO_SOURCE_DIR)
-	cp -r rtl tb model $(ECO_SOURCE_DIR)/
-	patch -p1 -F 0 --batch --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) -i $(abspath $(ECO_RTL_PATCH))
-	patch -p1 -F 0 --batch --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) -i $(abspath $(ECO_TB_PATCH))
-	python3 scripts/eco_design.py design.json $(ECO_SOURCE_DIR) $(DESIGN)
-	@echo "# $(ECO) sources, patched from $(ECO_RTL_PATCH) and $(ECO_TB_PATCH)" > $@
-
-.PHONY: sources
-sources: $(OUT_DIR)/sources.mk
-endif
-
-# ECO layout change, timing and proofs
-include tools/eco.mk
 
 # Layout flow and equivalence
 include tools/flow.mk
@@ -121,7 +70,7 @@ early: $(OUT_DIR)/place_global.def
 # Continuous integration
 # Every step runs, so one report shows all failures. The function checks run beside the flow and the
 # steps that follow it, which need its placed design.
-CI_FLOW_STEPS := place_global check_floorplan check-floorplan-selftest equivalence early ci_scan_shift ci_reset_xcheck ci_eco1
+CI_FLOW_STEPS := place_global check_floorplan check-floorplan-selftest equivalence early ci_scan_shift ci_reset_xcheck
 CI_STEPS := function $(CI_FLOW_STEPS)
 CI_RESULTS ?= build/ci/results.txt
 CI_FUNCTION_LOG := build/ci/function.log
@@ -133,11 +82,6 @@ ci_scan_shift:
 
 ci_reset_xcheck:
 	$(MAKE) --no-print-directory reset_xcheck XCHECK_NETLIST=$(OUT_DIR)/place_global.v
-
-# ECO 1's patches on the present RTL and bench, and the patched bench, on the flow's share of cores
-.PHONY: ci_eco1
-ci_eco1:
-	$(MAKE) --no-print-directory $(ECO_NAME)_function FUNCTION_CHECKS=lock,design,bench SIGNOFF_JOBS=$(THREADS)
 
 .PHONY: ci
 ci:
@@ -173,9 +117,6 @@ ci:
 # The project's own scripts run after the sign-off command, and every failure is reported.
 PROJECT_CHECKS := check_floorplan utilization tx_spread clock_tree hold_buffers shift_ir scan_shift timed_scan_shift \
   reset_xcheck signal_layers
-ifneq ($(ECO),)
-PROJECT_CHECKS += timing
-endif
 
 # The whole run writes its figures to the run table of sign-off figures
 SIGNOFF_RECORD ?= --record
@@ -201,52 +142,14 @@ release_run: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_OUT)/release
 
 .PHONY: signoff release
-ifeq ($(ECO),)
-# Judge release 1.0 and the ECO side by side, each with half of the jobs and a log of its own, then
-# run the project checks on each layout
-SIDE_JOBS := $(shell echo $$(( $(SIGNOFF_JOBS) > 1 ? $(SIGNOFF_JOBS) / 2 : 1 )))
-
 signoff: $(SIGNOFF_INPUTS)
-	@echo "signoff: every check of release 1.0 and $(ECO_NAME), side by side with $(SIDE_JOBS) jobs each"
-	@mkdir -p $(SIGNOFF_OUT)
-	@echo "signoff: logs in $(SIGNOFF_OUT)/signoff_$(TOP).log and $(SIGNOFF_OUT)/signoff_$(ECO_NAME).log"
-	@status=0; \
-	$(MAKE) --no-print-directory signoff_run SIGNOFF_JOBS=$(SIDE_JOBS) > $(SIGNOFF_OUT)/signoff_$(TOP).log 2>&1 & \
-	release_job=$$!; \
-	$(ECO_MAKE) signoff_run SIGNOFF_JOBS=$(SIDE_JOBS) > $(SIGNOFF_OUT)/signoff_$(ECO_NAME).log 2>&1 & \
-	eco_job=$$!; \
-	wait $$release_job || status=1; \
-	wait $$eco_job || status=1; \
-	cat $(SIGNOFF_OUT)/signoff_$(TOP).log $(SIGNOFF_OUT)/signoff_$(ECO_NAME).log; \
-	echo "signoff: project checks of release 1.0"; \
-	$(MAKE) --no-print-directory project_checks || status=1; \
-	echo "signoff: project checks of $(ECO_NAME)"; \
-	$(ECO_MAKE) project_checks || status=1; \
-	exit $$status
-
-release: $(SIGNOFF_INPUTS)
-	@echo "release: every check with the release bars, release 1.0 and $(ECO_NAME) side by side with $(SIDE_JOBS) jobs each"
-	@mkdir -p $(SIGNOFF_OUT)
-	@echo "release: logs in $(SIGNOFF_OUT)/release_$(TOP).log and $(SIGNOFF_OUT)/release_$(ECO_NAME).log"
-	@status=0; \
-	$(MAKE) --no-print-directory release_run SIGNOFF_JOBS=$(SIDE_JOBS) > $(SIGNOFF_OUT)/release_$(TOP).log 2>&1 & \
-	release_job=$$!; \
-	$(ECO_MAKE) release_run SIGNOFF_JOBS=$(SIDE_JOBS) > $(SIGNOFF_OUT)/release_$(ECO_NAME).log 2>&1 & \
-	eco_job=$$!; \
-	wait $$release_job || status=1; \
-	wait $$eco_job || status=1; \
-	cat $(SIGNOFF_OUT)/release_$(TOP).log $(SIGNOFF_OUT)/release_$(ECO_NAME).log; \
-	exit $$status
-else
-signoff: $(SIGNOFF_INPUTS)
-	@echo "signoff: every check of $(ECO)"
+	@echo "signoff: every check, then the project checks"
 	@status=0; \
 	$(MAKE) --no-print-directory signoff_run || status=1; \
 	$(MAKE) --no-print-directory project_checks || status=1; \
 	exit $$status
 
 release: release_run
-endif
 
 # Documents
 DOCS := $(wildcard doc/*.rst)
@@ -264,8 +167,4 @@ build/doc/%.html: doc/%.rst scripts/cells_by_unit.rst
 
 .PHONY: clean
 clean:
-ifeq ($(ECO),)
-	rm -rf $(OUT_DIR) build/$(ECO_NAME) build/ci build/doc build/scripts $(SIGNOFF_OUT)
-else
-	rm -rf $(OUT_DIR) $(SIGNOFF_OUT)
-endif
+	rm -rf $(OUT_DIR) build/ci build/doc build/scripts $(SIGNOFF_OUT)
