@@ -1361,9 +1361,10 @@ Ethernet frame.
        and fast corners, with scan-in changing at each group's edge and
        scan-out read 10 ns before the next edge
      - Project script
-   * - No control output unknown after reset, four-state simulation of the RTL
-       and the netlist, and the bench runs ``resets``, ``sequence`` and ``model``
-       in four states with every assertion
+   * - No control output and no clock gate enable unknown after reset,
+       four-state simulation of the RTL (every ``clock_gate`` instance) and the
+       netlist (every gate cell), and the bench runs ``resets``, ``sequence``
+       and ``model`` in four states with every assertion
      - Project script
    * - Insertion delay, skew, E1 pin spread, hold buffers, utilization,
        shift-group IR drop

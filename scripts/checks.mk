@@ -50,7 +50,7 @@ check_damaged = mkdir -p $(CHECK_DIR) && \
   if { $(3); } > $(CHECK_DIR)/$(1).log 2>&1; then echo "$(1): the damaged copy passed"; exit 1; fi && \
   grep '^$(2): FAIL' $(CHECK_DIR)/$(1).log && echo "$(1): the damaged copy failed, as it must"
 
-.PHONY: script-checks scripts-selftest $(SCRIPT_CHECKS) $(addsuffix -selftest,$(SCRIPT_CHECKS))
+.PHONY: script-checks scripts-selftest $(SCRIPT_CHECKS) $(addsuffix -selftest,$(SCRIPT_CHECKS)) reset_xcheck_gate-selftest
 
 script-checks:
 	@status=0; \
@@ -163,10 +163,13 @@ scan_shift-selftest: $(SCAN_NETLIST)
 	python3 scripts/damage.py scan-enable $< $(CHECK_DIR)/damaged_scan.v
 	$(call check_damaged,scan_shift-selftest,scan,$(call scan_run,$(CHECK_DIR)/damaged_scan.v))
 
-# Check that outputs are known after reset, on the RTL and on a netlist
+# Check that outputs and clock gate enables are known after reset, on the RTL and on a netlist
+# The netlist's gate cells are listed for the testbench, so the count follows the netlist.
 xcheck_rtl_run = printf '%s\n' scripts/reset_xcheck_tb.sv $(RTL_FILES) $(KIT_MODELS) > $(CHECK_DIR)/xcheck/rtl.f && \
   $(call simulate_rtl,$(CHECK_DIR)/xcheck/rtl.f,reset_xcheck_tb)
-xcheck_netlist_run = printf '%s\n' scripts/reset_xcheck_tb.sv $(1) scripts/bondpad.v $(KIT_MODELS) > $(CHECK_DIR)/xcheck/netlist.f && \
+xcheck_netlist_run = python3 scripts/gate_enables.py $(1) $(CHECK_DIR)/xcheck/gate_enables.svh && \
+  printf '%s\n' +define+XCHECK_GATE_LIST -I$(CHECK_DIR)/xcheck scripts/reset_xcheck_tb.sv $(1) scripts/bondpad.v $(KIT_MODELS) \
+    > $(CHECK_DIR)/xcheck/netlist.f && \
   $(call simulate_netlist,$(CHECK_DIR)/xcheck/netlist.f,reset_xcheck_tb)
 
 # Run the bench runs that start the resequencer from reset in four states on the RTL
@@ -196,11 +199,24 @@ reset_xcheck: $(XCHECK_NETLIST)
 	( $(call check_log,reset_xcheck_netlist,xcheck,$(call xcheck_netlist_run,$<)) ) || status=1; \
 	exit $$status
 
-reset_xcheck-selftest: $(XCHECK_NETLIST)
+reset_xcheck-selftest: $(XCHECK_NETLIST) reset_xcheck_gate-selftest
 	@echo "reset_xcheck-selftest: $< without flop resets"
 	@mkdir -p $(CHECK_DIR)/xcheck
 	python3 scripts/damage.py no-reset $< $(CHECK_DIR)/damaged_reset.v
 	$(call check_damaged,reset_xcheck-selftest,xcheck,$(call xcheck_netlist_run,$(CHECK_DIR)/damaged_reset.v))
+
+# Pass only if the check names the damaged gate among the unknown enables
+reset_xcheck_gate-selftest: $(XCHECK_NETLIST)
+	@echo "reset_xcheck_gate-selftest: $< with one clock gate enable undriven"
+	@mkdir -p $(CHECK_DIR)/xcheck
+	python3 scripts/damage.py gate-enable $< $(CHECK_DIR)/damaged_gate.v | tee $(CHECK_DIR)/xcheck/damaged_gate.txt
+	$(call check_damaged,reset_xcheck_gate-selftest,xcheck,$(call xcheck_netlist_run,$(CHECK_DIR)/damaged_gate.v))
+	@gate=$$(sed -n 's/.*the enable of \(\S*\) left undriven.*/\1/p' $(CHECK_DIR)/xcheck/damaged_gate.txt); \
+	if grep -qF "xcheck: FAIL gate $$gate enable unknown" $(CHECK_DIR)/reset_xcheck_gate-selftest.log; then \
+	    echo "reset_xcheck_gate-selftest: $$gate named as unknown, as it must be"; \
+	else \
+	    echo "reset_xcheck_gate-selftest: $$gate not named as unknown"; exit 1; \
+	fi
 
 # Check that no signal net is wired above the top routing layer
 LAYERS_LAYOUT ?= $(FINAL_DEF)

@@ -105,6 +105,23 @@ def no_reset(text):
     return text, f"{count} flops lose their reset"
 
 
+# Drive the enable of the middle clock gate cell from a new wire that nothing drives
+def gate_enable(text):
+    gates = list(re.finditer(r"^\s*sg13g2_\w*gcp\w*\s+(\\\S+\s|\w+)\s*\((.*?)\);", text, re.M | re.S))
+    if not gates:
+        fail("no clock gate cells")
+    gate = gates[len(gates) // 2]
+    cut, count = re.subn(r"\.GATE\([^()]*\)", ".GATE(damage_undriven_enable)", gate.group(0))
+    if count != 1:
+        fail("the clock gate has no enable pin")
+    module = [match.start() for match in re.finditer(r"^module\s", text[:gate.start()], re.M)][-1]
+    header = text.index(");", module) + 2
+    wire = "\n  wire damage_undriven_enable;"
+    damaged = text[:header] + wire + text[header:gate.start()] + cut + text[gate.end():]
+    name = gate.group(1).strip().lstrip("\\")
+    return damaged, f"the enable of {name} left undriven"
+
+
 # Route one signal segment on TopMetal2
 def top_wire(text):
     pattern = re.compile(r"(\n    - (?!VDD |VSS )\S+ [^;]*?\+ ROUTED )Metal\d")
@@ -127,7 +144,8 @@ def late_clock(text):
 
 
 KINDS = {"top-wire": top_wire, "rows": rows, "weak-pad": weak_pad, "mesh": mesh, "hold": hold, "clock": clock,
-         "scan-enable": scan_enable, "no-reset": no_reset, "late-clock": late_clock}
+         "scan-enable": scan_enable, "no-reset": no_reset, "late-clock": late_clock,
+         "gate-enable": gate_enable}
 
 if len(sys.argv) != 4 or sys.argv[1] not in KINDS:
     sys.exit(f"usage: damage.py {{{','.join(KINDS)}}} SOURCE TARGET")

@@ -75,6 +75,20 @@ module reset_xcheck_tb;
   bit checking = 1'b0;
   int samples = 0;
 
+  // Probe every clock gate enable, on the RTL at each clock_gate instance and on a netlist at
+  // each gate cell that the generated list names
+  localparam int GATES_NAMED = 10;
+  int gates_read = 0;
+  int gate_unknown_samples [string];
+  realtime gate_first_unknown [string];
+  string unknown_gates [$];
+
+`ifdef XCHECK_GATE_LIST
+  `include "gate_enables.svh"
+`else
+  bind clock_gate reset_xcheck_gate u_xcheck_gate (.enable(enable));
+`endif
+
   // Sample every output on each falling core clock edge once reset has been applied
   always @(negedge core_clk) begin
     if (checking) begin
@@ -120,14 +134,74 @@ module reset_xcheck_tb;
                  unknown_samples[index], samples, first_unknown[index]);
       end
     end
+
+    // Report the first unknown gate enables
+    foreach (unknown_gates[index]) begin
+      if (index < GATES_NAMED) begin
+        $display("xcheck: FAIL gate %s enable unknown in %0d of %0d samples, first at %0.1f ns", unknown_gates[index],
+                 gate_unknown_samples[unknown_gates[index]], samples, gate_first_unknown[unknown_gates[index]]);
+      end
+    end
+    if (unknown_gates.size() > GATES_NAMED) begin
+      $display("xcheck: FAIL %0d more gate enables unknown", unknown_gates.size() - GATES_NAMED);
+    end
+    $display("xcheck: %0d gate enables read", gates_read);
+
     if (samples == 0) begin
       $error("xcheck: no samples taken");
-    end else if (failed) begin
-      $error("xcheck: %0d of %0d outputs unknown after reset", failed, OUTPUTS);
+    end else if (gates_read == 0) begin
+      $error("xcheck: FAIL no gate enable read");
+    end else if (failed || unknown_gates.size()) begin
+      $error("xcheck: %0d of %0d outputs and %0d of %0d gate enables unknown after reset", failed, OUTPUTS,
+             unknown_gates.size(), gates_read);
     end else begin
-      $display("xcheck: pass, %0d outputs known in all %0d samples", OUTPUTS, samples);
+      $display("xcheck: pass, %0d outputs and %0d gate enables known in all %0d samples", OUTPUTS, gates_read,
+               samples);
     end
     $finish;
+  end
+
+endmodule
+
+// Gate enable probe
+module reset_xcheck_gate #(
+  parameter string NAME = ""
+) (
+  input wire enable
+);
+
+  string name;
+  bit read = 1'b0;
+
+  // Name a bound probe by its clock_gate instance below the DUT
+  initial begin
+    string prefix;
+    string suffix;
+    name = NAME;
+    if (name == "") begin
+      prefix = "reset_xcheck_tb.dut.";
+      suffix = ".u_xcheck_gate";
+      name = $sformatf("%m");
+      name = name.substr(prefix.len(), name.len() - suffix.len() - 1);
+    end
+  end
+
+  // Sample the enable with the outputs
+  always @(negedge reset_xcheck_tb.core_clk) begin
+    if (reset_xcheck_tb.checking) begin
+      if (!read) begin
+        read = 1'b1;
+        reset_xcheck_tb.gates_read++;
+      end
+      if ($isunknown(enable)) begin
+        if (!reset_xcheck_tb.gate_unknown_samples.exists(name)) begin
+          reset_xcheck_tb.gate_unknown_samples[name] = 0;
+          reset_xcheck_tb.gate_first_unknown[name] = $realtime;
+          reset_xcheck_tb.unknown_gates.push_back(name);
+        end
+        reset_xcheck_tb.gate_unknown_samples[name]++;
+      end
+    end
   end
 
 endmodule
