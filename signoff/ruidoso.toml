@@ -100,6 +100,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 mode = "func"
 
+# Release 2.0: power at the sustained workload, with clock gates
+[[goal]]
+figure = "power_mw"
+max = 60.0
+
 # Pad ring views beside the kit's cells, so that the layout export knows the pad cells,
 # corners, fillers and bond pads
 [platform]
