@@ -4,14 +4,27 @@ LAYOUT := laypnr -exit
 FLOW_LOG = $(OUT_DIR)/$(1).log
 
 # Synthesis
-STAMP_synth := tools/synth.tcl
+# The core is built alone, where its group clocks are ports, so that synthesis can gate its register
+# banks. The top then takes the core's netlist in place of its RTL.
+STAMP_synth := tools/synth.tcl tools/synth_core.tcl tools/core_netlist.py constraints/core_synth.sdc
+TOP_FILES := rtl/clock_mux.sv rtl/test_mux.sv rtl/reset_sync.sv rtl/ruidoso.sv
+CORE_FILES := $(filter-out $(TOP_FILES),$(RTL_FILES))
+CLOCK_GATE_MIN_BITS := 4
+CORE_WINDOW := 64
 .PHONY: synth
 synth: $(OUT_DIR)/synth.v
 
 $(OUT_DIR)/synth.v: $(call stamp,rtl) $(call stamp,constraints) $(call stamp,synth)
 	@mkdir -p $(OUT_DIR)
-	@echo "synth: $(TOP) from $(words $(RTL_FILES)) files"
-	SYNTH_SDC=$(SDC) gatesyn tools/synth.tcl 2>&1 | tee $(call FLOW_LOG,synth)
+	@echo "synth: core of $(TOP) from $(words $(CORE_FILES)) files, with clock gates of $(CLOCK_GATE_MIN_BITS) bits or more"
+	rm -rf $(OUT_DIR)/core_stages $(OUT_DIR)/core_hints
+	RTL_FILES="$(CORE_FILES)" CORE_SDC=constraints/core_synth.sdc CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
+	  gatesyn tools/synth_core.tcl 2>&1 | tee $(call FLOW_LOG,synth_core)
+	python3 tools/core_netlist.py --window $(CORE_WINDOW) $(OUT_DIR)/core_gates.v $(OUT_DIR)/core.v
+	@echo "synth: $(TOP) from $(words $(TOP_FILES)) files and the core's netlist"
+	SYNTH_SDC=$(SDC) TOP_FILES="$(TOP_FILES)" CORE_NETLIST=$(OUT_DIR)/core.v \
+	  gatesyn tools/synth.tcl 2>&1 | tee $(call FLOW_LOG,synth)
+	@grep -E 'SEQ-011' $(call FLOW_LOG,synth_core)
 	@grep -E '^(cells|registers|area) ' $(call FLOW_LOG,synth)
 
 # Each stage reruns when the content of its own scripts changes

@@ -25,11 +25,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Design
+# Design, with the core from its own synthesis
 # Name the bits of unpacked arrays as the RTL check's reader does, by memory
 # row and bit or counted over the whole array, so that every register pairs
-puts "synthesis: reading [llength $::env(RTL_FILES)] files, top $::env(TOP)"
-read_rtl -arrays bits -top $::env(TOP) {*}$::env(RTL_FILES)
+puts "synthesis: reading [llength $::env(TOP_FILES)] files and the core's netlist, top $::env(TOP)"
+read_rtl -arrays bits -top $::env(TOP) {*}$::env(TOP_FILES) $::env(CORE_NETLIST)
 link_design $::env(TOP)
 read_sdc $::env(SYNTH_SDC)
 
