@@ -249,14 +249,14 @@ Units
 
 SRAMs, clock gates, synchronizers and clock selects sit behind the wrappers
 ``sram_2p_512x32``, ``sram_1p_512x32``, ``clock_gate``, ``sync_2ff``,
-``reset_sync`` and ``clock_mux``. Every engine runs on its own clock gate,
-which stays open while the link is enabled, while the engine is busy and one
-cycle after, while a link reset is pending and while the datapath reset is
-asserted. A receive engine's gate also stays open one cycle after the enable
-falls, so that the engine sees the disable, and a transmit engine's gate stays
-open until its pin rests at 1. The datapath reset needs no clock, but the open
-gates let a simulation that starts with the reset already asserted apply it
-to every engine.
+``reset_sync`` and ``clock_mux``. Every line engine runs on its own clock
+gate, which opens only in cycles in which one of the engine's registers can
+change. The engine asks for these cycles itself (``clock_request``), and the
+gate also opens while the datapath reset is asserted, so that a simulation
+that starts in reset applies it to every engine. A receive engine keeps its
+line synchronizer and line clock edge detector on the free clock of its scan
+group (``free_clk``), so that every line edge reaches it while the rest of the
+engine is stopped. Section Clock gates gives the enables.
 
 Memories
 ~~~~~~~~
@@ -729,15 +729,11 @@ Link disabled or reset in mid-frame
    A receive engine that loses its enable, or gets a link reset, in the middle
    of a frame first completes the word request it has outstanding, then sends
    an abort that returns the frame's partial chain, and only then goes idle.
-   Its clock gate is enabled by the link's enable, the enable one cycle late,
-   its busy flag, the busy flag one cycle late, the link reset and the
-   datapath reset, so it stays open until the abort is granted and one cycle
-   after. The late enable matters for an idle engine, whose gate would
-   otherwise close in the cycle in which the enable falls, before the engine
-   has seen it. When its enable rises again, the engine ignores the line for
-   two cycles and then hunts for a flag, because the closed gate has frozen
-   its synchronizer and bit state. A frame is therefore received only from
-   the first flag after the enable. A transmit engine that gets a link reset
+   The engine's gate opens in the cycle in which the disable or reset
+   arrives, and stays open through the outstanding word request, the abort
+   and its grant. When the enable rises again, the engine ignores the line
+   for two cycles and then hunts for a flag, so a frame is received only
+   from the first flag after the enable. A transmit engine that gets a link reset
    ends the frame in progress with an abort and goes on with flags. One that
    loses its enable holds its pin at 1, which the far end also takes as an
    abort. Either way the link's queue is emptied.
@@ -895,6 +891,153 @@ path between groups has the time from its launching edge to the next edge of
 the capturing group, 10, 20 or 30 ns. A path to a later group must settle
 within that time, and a path to an earlier group is captured before it
 launches. At-speed capture is not part of the test plan.
+
+Clock gates
+-----------
+
+Registers are clocked only in cycles in which they can take a new value. All
+gates are the kit's ``sg13g2_slgcp_1``, a latch-based integrated clock gate
+with a test enable (``SCE``), and every one takes ``scan_en`` as its test
+enable. There are two kinds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 30 38
+
+   * - Gates
+     - Count
+     - Enable
+     - Registers behind each
+   * - Receive engine, ``g_rx[l].u_clock_gate``
+     - 16
+     - ``clock_request`` of the engine, or the datapath reset
+     - The engine, except its line synchronizer and edge detector
+   * - Transmit engine, ``g_tx[l].u_clock_gate``
+     - 16
+     - ``clock_request`` of the engine, or the datapath reset
+     - The engine
+   * - Resequencer slot, status and block gates
+     - 512, 16, 16
+     - As release 1.0
+     - One window slot, one link's status entry, one link's block entry
+   * - Synthesis, ``u_core.clockgate$N``
+     - 1,464
+     - The load condition of a register bank
+     - A bank of at least 4 bits that shares one enable
+
+A line engine asks for its clock in the cycles below. A request in cycle N
+lets the engine's flops load at the edge that ends cycle N, so a one-cycle
+pulse set at the end of cycle P is cleared at the end of cycle P + 1 by the
+request that the pulse itself raises in that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Engine
+     - The gate opens for
+     - Cycles
+   * - ``e1_rx_engine``
+     - A line bit
+     - The cycle of the synchronized line clock edge on an enabled, settled
+       link, and the next
+   * -
+     - The FCS
+     - Eight cycles after each byte
+   * -
+     - The pool writer
+     - From the cycle in which a word, a close or an abort is due until its
+       grant, including the cycle that takes the grant
+   * -
+     - A status or counter pulse
+     - The cycle in which the pulse is high, so that it lasts exactly one
+       cycle
+   * -
+     - A setting
+     - A link reset, and each cycle in which the link enable differs from
+       either settle stage
+   * - ``e1_tx_engine``
+     - A line bit
+     - Each bit enable while the link is enabled or the engine is not idle
+       with its pin at 1, and the cycle after, which refreshes the FCS plan
+   * -
+     - The link queue
+     - From the cycle in which a word request is raised until its word
+       arrives
+   * -
+     - A disable or link reset
+     - Each cycle of it, unless the engine is already quiet from a disable or
+       reset within the last two bits. The engine then empties its fetch
+       state and ends a frame in progress with an abort at the next bit
+
+At the sustained workload a receive gate is open about 5.3% of cycles and a
+transmit gate about 3.9%. Every term of ``clock_request`` comes from a
+register that a domain reset clears, or from a synchronizer on the free
+clock, so no enable is unknown after reset. The engines' registers reset
+asynchronously. The datapath reset term only keeps the gates open for a
+simulation that starts with the reset asserted. As the reset asserts, the
+latch can see that term change inside its setup window, and this is harmless
+because every register behind the gate is cleared by the same reset. A queue
+word that a transmit engine asked for before a disable or link reset is
+ignored, because the engine takes a word only with its request pending and
+fetches nothing for two bits afterwards.
+
+Synthesis gates register banks in the core only. The core is synthesized
+alone, with its three group clocks and the RMII clock as ports, because
+synthesis gates only registers whose clock comes from a port, directly or
+through a gate of the RTL, and in the chip the group clocks pass the clock
+selects. A bank of at least 4 bits that
+loads under one enable gets a gate, and a gate drives as many bits as its
+drive and the tree allow. In the first build 6,446 bits got 1,464 gates.
+Banks of fewer bits (1,218 bits) and banks whose enable arrives late at
+synthesis (1,278 bits) keep their enable multiplexers. Registers outside the
+core, such as the reset synchronizers, and registers that load in every
+cycle are not gated. Where a bank is inside an engine, its synthesis gate
+sits behind the engine gate, and the tree builder buffers both levels.
+
+Test
+~~~~
+
+In shift, ``scan_en`` opens every gate, so every flop shifts in its own chain
+and the chains are those of release 1.0. Each gate takes its clock from the
+group tree of the registers that it gates, and no gate joins two groups, so
+every gate sits in its flops' scan clock group. In capture, ``scan_en`` is 0
+and each gate follows its enable, computed from the loaded state. A flop
+behind a closed gate keeps its loaded value. Behind a synthesis gate this is
+what the enable multiplexer that it replaces did. Behind an engine gate it is
+new, so capture results differ from release 1.x and test patterns must be
+generated for this netlist. The enables are built from scan
+flops, configuration flops and synchronizers, so a pattern can open or close
+any gate. A receive engine's synchronizer and edge flops, on the free clock,
+capture on every pulse.
+
+Enable timing and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate's latch takes its enable while the clock is low, so the enable must
+settle before the rising edge at the gate's ``CLK`` pin. The gate sits at the
+root of its branch and takes the clock earlier than its flops, by the delay of
+the buffers behind it, about 0.2 to 0.4 ns at the slow corner, so an enable
+has that much less than a full period. Sign-off times these clock gating
+checks like any other path, in every mode at both corners. The deepest
+enables are the transmit engine's word request, through the link queue's
+frame-ready compare, and the synthesis gates of the resequencer.
+
+The placer puts each gate among its flops. The tree builder takes every gated
+clock net as a branch of its own, buffers it below the gate and balances
+gated and free branches within each group tree. Insertion delay from the pad
+and skew are measured to every flop, behind a gate or not, against the same
+3.5 ns and 0.6 ns as release 1.0.
+
+Equivalence
+~~~~~~~~~~~
+
+Synthesis writes hints for the core. The core netlist is proved against the
+core's RTL with those hints, the gates read as enables and ``scan_en`` held
+at 0. Every later netlist of the die is proved against the top's RTL with
+that core netlist in it, register by register, so the two proofs chain.
+Sign-off proves the final netlist against the synthesized one (``equiv``) and
+against the RTL (``rtl``) by its own means.
 
 Resets
 ------
