@@ -26,9 +26,11 @@ set_dont_touch $clock_muxes
 # without a skew bound it trades skew for slack.
 # The slew aim sits below the settings' bound: at 0.25 ns a routed clock pin reached 150.14 ps at
 # the typical corner, over its 150 ps limit.
+# Bound the slew at every register pin as well. A clock gate drives a small bank alone unless the
+# builder must buffer it, and one gate with five flops reached 151 ps at the typical corner.
 set clock_sink_slew [expr {min($clock_max_slew, 0.22)}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_sink_slew -no_gate_clones
+  -max_skew $clock_max_skew -max_slew $clock_sink_slew -max_sink_slew $clock_gate_sink_slew -no_gate_clones
 puts "cts: trees built"
 
 # Port budgets follow the tree, so read the constraints again. The forwarded

@@ -106,6 +106,8 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_max_skew 0.3
 set clock_max_slew 0.25
+# Slew bound at register clock pins, slow corner: the builder aims at four fifths of it
+set clock_gate_sink_slew 0.19
 
 # Repair after the tree: hold into the SRAM inputs needs a 0.1 ns margin to
 # survive extraction at the fast corner
