@@ -371,3 +371,183 @@ existing nets gain or lose a pin, and three nets are new.
      - The ECO's timing with sign-off's extraction and the release 1.1
        sign-off, in every mode at both corners (both pass, with every worst
        slack equal to release 1.0's)
+
+Release 2.0
+-----------
+
+Release 2.0 clocks registers only in cycles in which they can take a new
+value (specification, section Clock gates). The plan was reviewed by a
+reviewer who had no part in it and worked only from the requirements and the
+plan. The review worked the cases that the release asks for: a line bit in
+the cycle in which an engine's gate closes, a link reset or disable while
+gated, reset release with gates closed, a register write in the first cycle
+after reset, and shift and capture in each group. The bench is locked for
+this release, so a finding that needs a new bench run stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A line edge in the cycle in which a receive engine's last handshake
+       ends, or right after a status pulse, could find the gate closed.
+     - none
+     - None needed. The edge detector runs on the free clock and the edge
+       opens the gate by its own term, in the same cycle as the handshake.
+     - Reasoning, and the locked bench (every run passes)
+   * - G2
+     - The plan used two readings of "the gate opens for cycle N", under one
+       of which a pulse would last two cycles and count twice.
+     - medium
+     - The plan states the convention: a request in cycle N lets the flops
+       load at the edge that ends N, and a pulse raises its own request, so
+       it lasts exactly one cycle.
+     - The gating proof on both engines (section Clock gates) and the
+       locked bench's counter checks
+   * - G3
+     - A receive engine might miss a link reset or disable, or a
+       re-enable, while its gate is closed.
+     - none
+     - None needed. The link reset and every difference between the link
+       enable and its two settle stages open the gate, and the engine
+       restarts its hunt on the settle edges.
+     - The locked bench (``+test=resets``) and the gating proof
+   * - G4
+     - An abort due after a disable or a late word grant had no term in the
+       enable table, so the engine could freeze with its partial chain.
+     - medium
+     - The table now names it. The close or abort is due from the cycle of
+       the disable or of the grant, and the pool writer term covers it
+       until its grant.
+     - The locked bench (``+test=resets``, the pool whole afterwards) and the
+       gating proof
+   * - G5
+     - A transmit link reset between bit enables, with no fetch state,
+       seemed to find the gate closed, so the engine would send no abort.
+     - high as read, none in the design
+     - The plan's wording was wrong. The stop term is on in every cycle of a
+       disable or link reset unless the engine is already quiet from one
+       within the last two bits, and the quiet count then cancels the frame
+       at the next bit.
+     - The gating proof on the transmit engine and the locked bench
+   * - G6
+     - A transmit disable shorter than one bit could go unseen.
+     - none
+     - None needed, for the same reason as G5.
+     - The gating proof
+   * - G7
+     - A queue word asked for before a disable or link reset could be taken
+       after it.
+     - none
+     - None needed. The engine takes a word only with its request pending,
+       the stop clears the request, and the engine fetches nothing for two
+       bits. The plan now says so.
+     - The gating proof
+   * - G8
+     - "At rest" was not defined for the transmit bit term.
+     - low
+     - The plan now says idle with the pin at 1.
+     - Text only
+   * - G9
+     - Release of a pad or datapath reset with the gates closed.
+     - none
+     - None needed. Every gate is open while the datapath reset is asserted.
+     - The reset check (RTL and netlist, every gate enable known after reset)
+   * - G10
+     - After a reset that is released with ``e1_rx_clk`` high, the
+       synchronizer output rises from its reset value 0 while the edge flop
+       holds 0, so the engine takes one line bit that the line did not send.
+     - low
+     - Open. Release 1.x behaves the same. The bit is taken while the engine
+       hunts, so at most it shifts where the hunt looks, one bit before a
+       real flag. Resetting the edge flop to 1 would remove it, but no run of
+       the locked bench can show the change.
+     - Reasoning only. Needs a new bench run, so it stays open for this
+       release.
+   * - G11
+     - The reset style of the engines was not stated.
+     - low
+     - The plan states that the engines reset asynchronously and why the
+       gate stays open in the datapath reset.
+     - Text only
+   * - G12
+     - A synthesis gate's enable could be unknown after reset in the netlist
+       while the RTL, which keeps the old value on an unknown enable, hides
+       it.
+     - medium
+     - The reset check reads the enable of every gate cell in the netlist,
+       2,000 and more, as well as of every ``clock_gate`` in the RTL, and
+       fails on any unknown one.
+     - The reset check on the netlist, and its self-test with one undriven
+       enable
+   * - G13
+     - A register write in the first cycle after reset, behind a synthesis
+       gate.
+     - none
+     - None needed. The write flag is cleared by the reset, so the latch
+       holds a known 0, and the bank loads at the end of the first cycle in
+       which the flag is set. No register request can arrive in the first
+       cycle after a pad, datapath or RMII reset (section Resets).
+     - Reasoning, and the reset check
+   * - G14
+     - A gate whose test enable was left unconnected still shifts whenever
+       its functional enable happens to be 1.
+     - low
+     - Synthesis leaves the test enable of its gates low, and the core
+       netlist step connects every one to ``scan_en``, failing on a gate
+       without the pin. The scan flush runs every chain through the final
+       netlist.
+     - The scan flush on the final netlist
+   * - G15
+     - "As it did behind the enable multiplexer" is wrong for engine flops,
+       which had none.
+     - low
+     - Reworded. Capture results differ from release 1.x, and test patterns
+       must be generated for this netlist.
+     - Text only
+   * - G16
+     - The clock reaches a gate earlier than its flops, so an enable has
+       less than a period, which synthesis, with ideal clocks, does not see.
+     - medium
+     - Sign-off times every gate's enable as a clock gating check in every
+       mode at both corners on the routed layout, with the real tree.
+     - Sign-off's slack check (see the release 2.0 run record)
+   * - G17
+     - No equivalence proof can show that an engine's clock request covers
+       every cycle in which one of its registers changes, since the RTL has
+       the gate on both sides.
+     - medium
+     - A formal check proves, for each engine clocked in every cycle, that
+       no register and no output changes in a cycle without a clock request.
+     - The gating proof (see the release 2.0 run record)
+   * - G18
+     - The plan said both that synthesis gates only registers on a port's
+       clock and that its gates sit behind engine gates.
+     - low
+     - Reworded: a port's clock, directly or through a gate of the RTL.
+     - Text only
+   * - G19
+     - The datapath reset term of an engine gate changes asynchronously.
+     - low
+     - The plan gives the reason it is harmless: every register behind the
+       gate is cleared by the same reset.
+     - Text only
+   * - G20
+     - Sign-off might not time the gate cells' enables.
+     - low
+     - The kit's Liberty marks ``sg13g2_slgcp_1`` as an integrated clock gate
+       with setup and hold on ``GATE`` and ``SCE``, so the timer infers a
+       clock gating check on every gate.
+     - Sign-off's slack check
+   * - G21
+     - Glitches, enables from another domain, the resequencer's existing
+       gates.
+     - none
+     - None needed. The gates are latch based, and every core gate's enable
+       comes from the core clock.
+     - The crossings check
