@@ -481,7 +481,7 @@ this release, so a finding that needs a new bench run stays open.
        it.
      - medium
      - The reset check reads the enable of every gate cell in the netlist,
-       2,000 and more, as well as of every ``clock_gate`` in the RTL, and
+       2,163, as well as of every ``clock_gate`` in the RTL, and
        fails on any unknown one.
      - The reset check on the netlist, and its self-test with one undriven
        enable

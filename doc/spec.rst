@@ -921,7 +921,7 @@ enable. There are two kinds.
      - As release 1.0
      - One window slot, one link's status entry, one link's block entry
    * - Synthesis, ``u_core.clockgate$N``
-     - 1,464
+     - 1,587
      - The load condition of a register bank
      - A bank of at least 4 bits that shares one enable
 
@@ -988,9 +988,12 @@ synthesis gates only registers whose clock comes from a port, directly or
 through a gate of the RTL, and in the chip the group clocks pass the clock
 selects. A bank of at least 4 bits that
 loads under one enable gets a gate, and a gate drives as many bits as its
-drive and the tree allow. In the first build 6,446 bits got 1,464 gates.
-Banks of fewer bits (1,218 bits) and banks whose enable arrives late at
-synthesis (1,278 bits) keep their enable multiplexers. Registers outside the
+drive and the tree allow. 6,929 bits get 1,587 gates. Banks of fewer bits
+(1,222 bits) and banks whose enable arrives late at synthesis (801 bits) keep
+their enable multiplexers. In the first build with the gates, the settings of
+the configuration unit were among the late banks, because their write enable
+waited for the counter read term of ``execute``, which a write never needs.
+The write enable now leaves that term out, which gates 483 more bits. Registers outside the
 core, such as the reset synchronizers, and registers that load in every
 cycle are not gated. Where a bank is inside an engine, its synthesis gate
 sits behind the engine gate, and the tree builder buffers both levels.
