@@ -1401,6 +1401,15 @@ synchronizer within one sample of each other.
 Power and IR drop
 -----------------
 
+Release 1.1 drew 86.58 mW at the sustained workload, two thirds of it in
+flops taking clock edges in which they keep their value (run record *Power at
+the sustained workload, release 1.1*). Release 2.0 must draw at most 60 mW by
+the same measure, which sign-off holds as a goal. That record estimates
+53.1 mW for the synthesis gates alone, 56.4 mW for the engine gates alone and
+39.2 mW for both. A trial layout with both, built from commit ``564cec2``
+before the configuration write enable changed, read 42.4 mW in sign-off's
+power check.
+
 The static drop must stay within 2% on each rail at 1.25 times the power of two
 cases. For full load the sign-off checks the testbench's sustained workload at
 1.6%, since 1.6 × 1.25 = 2. For each shift group alone, at 50% data activity as
