@@ -49,6 +49,7 @@ include tools/equivalence.mk
 # Project checks that sign-off does not make
 include scripts/checks.mk
 include scripts/timing_sim.mk
+include formal/gate_proof.mk
 
 # Hand-off package and its checks
 include tools/handoff.mk
