@@ -4,9 +4,9 @@ GATE_ENGINES := e1_tx_engine e1_rx_engine
 
 # Registers that change in a cycle without a clock request
 # The gated engine keeps their old value. Each is read only after an edge that the engine requests,
-# which loads it again, ones_count is cleared in the settle cycles, and plan_due feeds only
-# clock_request. No proof here shows that the outputs stay equal, so gate_proof fails on this list.
-GATE_STALE_e1_tx_engine := plan_due
+# which loads it again, and ones_count is cleared in the settle cycles. The equivalence of each gated
+# engine with the same engine clocked in every cycle, from reset, covers them at the outputs.
+GATE_STALE_e1_tx_engine :=
 GATE_STALE_e1_rx_engine := at_limit data_bit ones_count store_window stored_next
 
 # Drop one term of each clock request for the self-test
@@ -22,6 +22,7 @@ gate_proof:
 	@status=0; \
 	$(foreach engine,$(GATE_ENGINES), \
 	    ( $(call check_log,gate_proof_$(engine),gate,formal/gate_proof.sh . $(engine) $(GATE_STALE_$(engine))) ) || status=1;) \
+	$(MAKE) --no-print-directory engine_equivalence || status=1; \
 	exit $$status
 
 # Prove a copy of each engine without one term of its clock request, which must fail the held proof

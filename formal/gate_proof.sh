@@ -80,7 +80,8 @@ if [[ ${#stale[@]} -gt 0 ]]; then
     for name in "${stale[@]}"; do
         step=$(grep -o "failed assertion [^ ]*\.${name}_held .* step [0-9]*" "$task_log" | grep -o "[0-9]*$" | sort -n | head -1)
         if [[ -n $step ]]; then
-            echo "gate: FAIL $engine, $name changes without a clock request (listed stale, step $step)"
+            echo "gate: $engine, $name changes without a clock request (listed stale, step $step), left to the output proof"
+            continue
         elif grep -q "DONE (FAIL\|DONE (PASS" "$task_log"; then
             echo "gate: FAIL $engine, $name is listed as stale but held, so remove it from the list"
         else
