@@ -524,7 +524,14 @@ this release, so a finding that needs a new bench run stays open.
      - medium
      - A formal check proves, for each engine clocked in every cycle, that
        no register and no output changes in a cycle without a clock request.
-     - The gating proof (see the release 2.0 run record)
+       It first found the transmit engine's ``plan_due`` loading on a
+       disabled line at rest, which now loads only after a bit that the
+       engine takes. Five receive registers still change there and are read
+       only after a requested edge, so the receive engine behind its gate is
+       also proved equal at its outputs to itself clocked in every cycle.
+     - ``make gate_proof`` (passes, in the project checks and CI); with one
+       term taken out of each engine's clock request on a copy, the register
+       proof fails with a counterexample
    * - G18
      - The plan said both that synthesis gates only registers on a port's
        clock and that its gates sit behind engine gates.

@@ -1042,6 +1042,17 @@ that core netlist in it, register by register, so the two proofs chain.
 Sign-off proves the final netlist against the synthesized one (``equiv``) and
 against the RTL (``rtl``) by its own means.
 
+The engine gates are in the RTL, so these proofs have them on both sides and
+cannot show that a clock request covers every change. A formal check proves
+for each engine, clocked in every cycle from reset with every input free,
+that no register and no output changes in a cycle without a clock request.
+It holds for every register of the transmit engine. Five registers of the
+receive engine (``at_limit``, ``data_bit``, ``ones_count``, ``store_window`` and
+``stored_next``) may change there and keep an old value behind the gate. Each
+is read only after an edge that the engine requests, which loads it again, so
+the receive engine behind its gate is proved equal at its outputs to the same
+engine clocked in every cycle, from reset.
+
 Resets
 ------
 
