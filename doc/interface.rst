@@ -5,8 +5,9 @@ Ruidoso-IWF joins sixteen E1 links to one RMII Ethernet port. This page gives
 everything that you can see at the pins: the ports, the line and frame
 formats, the host protocol, the registers and the counters. A testbench can be
 written from it alone. The structure behind it is given in
-*Ruidoso-IWF specification*. The page describes release 1.1. Release 1.0
-differs only in what counter 123 counts, as the section Releases says.
+*Ruidoso-IWF specification*. The page describes releases 1.1 and 2.0, which
+have the same function. Release 1.0 differs only in what counter 123 counts,
+as the section Releases says.
 
 Ports
 -----
@@ -654,8 +655,10 @@ inserted zeros of the fragments.
 Releases
 --------
 
-Both releases have the same pins, pads, floorplan and timing, and integration
-can place either. Release 1.1 is an ECO on the layout of release 1.0.
+All releases have the same pins, pads, outline and port timing. Release 1.1
+is an ECO on the layout of release 1.0. Release 2.0 is a new layout of
+release 1.1's function, which clocks registers only when they can take a new
+value, so it draws less power.
 
 .. list-table::
    :header-rows: 1
@@ -670,3 +673,7 @@ can place either. Release 1.1 is an ECO on the layout of release 1.0.
    * - 1.1
      - Such a request is also counted once in 123, and has no other effect.
        Counter 126 still counts executed requests only.
+   * - 2.0
+     - As 1.1 at the pins. Scan capture results differ, because registers
+       behind a closed clock gate keep their loaded value, so test patterns
+       are generated for each release's netlist.
