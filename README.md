@@ -7,11 +7,48 @@ the member links of their bundle. A host configures it with frames of EtherType 
 is one flat level, `ruidoso`, in IHP SG13G2 with 79 pads and ten 512x32 SRAMs, clocked at
 116.736 MHz (8.566 ns), 57 times the E1 bit rate. Release 1.1 is the same die with three more
 gates, added by an ECO on the release 1.0 layout, so that counter 123 also counts the register
-requests that the chip drops.
+requests that the chip drops. Release 2.0, the one that this tree builds, is release 1.1's
+function on a new layout with clock gates, which draws 39.98 mW at the sustained workload against
+release 1.x's 86.58 mW.
 
-<img src="doc/images/routed.png" alt="Routed layout" width="320">
+<img src="doc/images/routed.png" alt="Routed layout of release 2.0" width="320">
 
-## Targets and results
+## Release 2.0
+
+Release 2.0 is commit `e0eaf49`, with the documents and records that follow it (none of the later
+commits touches a build file). Its figures come from the release run, a clean checkout of that
+commit with an empty build folder: `make final THREADS=8`, `make signoff THREADS=8
+SIGNOFF_JOBS=12` with `--record`, and `make handoff check_handoff` (run record *Release 2.0*).
+
+| Target | Required | Release 2.0 | Release 1.1 (`e5917c3`) |
+|---|---|---|---|
+| Power at the sustained workload (`power_mw`) | at most 60 mW | 39.98 mW (estimate 39.2 mW) | 86.58 mW |
+| Setup, slow corner, `func` / `capture` / `shift` | slack ≥ 0 | +0.438 / +1.739 / +1.740 ns | +0.259 / +1.414 / +1.414 ns |
+| Hold, every mode and corner | slack ≥ 0 | +0.095 ns (fast) | +0.098 ns |
+| Clock insertion from the pad, skew (`core_clk`, slow) | 3.5 ns, 0.6 ns | 3.083 ns, 0.478 ns | 2.748 ns, 0.357 ns |
+| Cells, registers (synthesis) | 96,000 at most | 64,865, 17,759; 2,163 clock gates | 76,809, 17,791; 576 gates |
+| Utilization of the freeze netlist, die | 53 ± 1%, 3,145 µm square | 52.19%, die unchanged | 53.23% |
+| Hold buffers | under 8% of cell area | 1.13% | 0.87% |
+| E1 transmit pin spread | 5 ns | 1.947 ns slow, 1.026 ns fast | 2.233 ns, 1.167 ns |
+| Static IR, full load / each shift group | 1.6% / 2% | 0.265% / at most 0.468% | 0.51% / 0.537% |
+| Cycles per line bit | 56.5 to 57.0 | 57 | 57 |
+| Bench, coverage, mutants | 11 runs; 90%; 85% and 70% | pass (159 s); 98.45% and 97.57%; 28 of 30 and 18 of 20 | pass (402 s); same coverage; 28/30, 18/20 |
+| DRC, LVS, equivalence | clean | 0 markers, 25 of 25, `equiv` and `rtl` pass, eqcheck proofs pass | same |
+| Scan flush (8 chains, slow and fast delays), reset check with gate enables | pass | pass; 2,163 gate enables known after reset | pass |
+| Engine clock requests (`make gate_proof`) | every register change has a request | pass, with five receive registers covered by an output proof | n/a |
+
+**Release 2.0 is not signed off.** Its whole sign-off run ends `SIGNOFF OPEN`, 28 checks passed,
+open only on the routing check's layer item (a tool row, as for releases 1.0 and 1.1). The power
+goal passes. Open, besides that row: `bench_time` (159 s against 40 s) and
+`pool_2ms_worst_alignment` (N1), both in `signoff/pending`; review findings G10 and E2, which need
+a bench run that the locked bench does not have; no capture patterns were generated. The
+integration notes still give release 1.0's layout figures. `.ci/run` on a clean clone of
+`83faf3b`, with an empty home folder, passed all ten steps in 1,120 s on 15 cores.
+
+Releases 1.0 and 1.1 build from commit `e5917c3` (`make final`, then `make eco1`); this tree no
+longer has ECO 1's patched build, since its function is in `rtl/` and `tb/`.
+
+## Release 1.0 and 1.1 targets and results
 
 The figures of release 1.0 come from a clean checkout of commit `eb44f44`, whose layout was built
 from an empty build folder with `make final THREADS=8` and judged by the runs that the run record
@@ -88,7 +125,8 @@ and holds each view to the layout.
 ## Release 1.1
 
 Release 1.1 is ECO 1 on release 1.0's routed database, at commit `e5917c3` with the documents
-and records that follow it. Of the later commits, only `3179ecf` touches a build file: it adds
+and records that follow it. What follows describes that commit's tree, where `eco/` and the
+ECO's make still stand. Of the later commits, only `3179ecf` touches a build file: it adds
 ECO 1's patches and patched bench to `make ci`, and leaves every target of the release runs as it
 was. Release 1.0's RTL (which the sign-off lock holds) and scripts stay as
 they are, so `make final` still builds release 1.0, and `make eco1` then builds release 1.1 from it:
@@ -159,13 +197,12 @@ pictures) and, for `make model` only, rumur. Paths come from `PDK_ROOT` (the IHP
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: installs what CI uses and runs `make ci` |
-| `make ci` | Sign-off's lock, design, bench, coverage and mutants checks, beside the flow to global placement, the floorplan check and its self-test, equivalence, early sign-off, the scan flush, the reset check, and ECO 1's patches with sign-off's lock, design and bench checks on the patched copies |
+| `make ci` | Sign-off's lock, design, bench, coverage and mutants checks, beside the flow to global placement, the floorplan check and its self-test, equivalence, early sign-off, the scan flush, the reset check, and the engine clock request proof |
 | `make place` | Synthesis, floorplan, global placement with scan stitching, reset trees, placement |
 | `make final` | Clock trees, routing, the routed ECO, fill, seal ring and GDS, from the placement |
-| `make eco1` | Release 1.1 from release 1.0's final database: patched copies, synthesis, layout change, GDS, timing against release 1.0 and equivalence |
-| `make signoff` | The whole sign-off runs of release 1.0 and release 1.1 side by side, which write their figures to `runs/signoff.csv`, and every project check on both final layouts |
-| `make release` | The same two runs with the release bars, on which an open item fails |
-| `make handoff check_handoff` | The hand-off packages of both releases from their final layouts and sign-off reports, and the check of each view |
+| `make signoff` | The whole sign-off run, which writes its figures to `runs/signoff.csv`, and every project check on the final layout |
+| `make release` | The same run with the release bars, on which an open item fails |
+| `make handoff check_handoff` | The hand-off package from the final layout and sign-off reports, and the check of each view |
 | `make script-checks scripts-selftest` | The project's own checks and their self-tests |
 | `make model` | The two resequencer protocol models (outside CI) |
 | `make docs` | The documents as HTML |
@@ -186,5 +223,5 @@ by default; CI gives it the cores that the flow leaves).
 | `signoff/` | Sign-off configuration, the locked limits and the open items (`signoff/pending`) |
 | `doc/` | Specification, interface, integration notes, pinout, models and the review table |
 | `runs/` | Run table and records of the runs that decided something |
-| `eco/` | Each ECO's RTL and testbench patches and its layout script |
+| `formal/` | The proof that each line engine's registers change only on its clock requests |
 | `tools/` | What names the tools: synthesis script, make includes, versions |
