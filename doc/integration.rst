@@ -4,26 +4,34 @@ Ruidoso-IWF integration notes
 Ruidoso-IWF comes to you as a whole die: a 3.145 mm square in IHP SG13G2 with
 its pad ring, bond pads, seal ring and fill, built as one flat level named
 ``ruidoso``, with the keep-out's fill in one child cell. It joins sixteen E1 line interfaces to one RMII Ethernet PHY, and
-it holds ten 512x32 SRAMs and 76,781 cells by sign-off's count. These notes give
+it holds ten 512x32 SRAMs and 64,865 cells by sign-off's count. These notes give
 what you need to place it in a package and on a board, to time it in your own
 analysis and to test it. The function is specified in *Ruidoso-IWF
 interface* and the structure in *Ruidoso-IWF specification*.
 
-The figures below come from the release 1.0 layout (run record *Closure and
-release 1.0*). It keeps the synthesized netlist and the floorplan of the layout
-``freeze-3``, drives each domain reset through a designed buffer tree and
-holds the keep-out's fill in a cell of its own. Its whole sign-off run passes
-28 checks, among them timing in all three modes at both corners, DRC, LVS,
-static IR drop, equivalence and the testbench on the final netlist, and it
-ends open on one item, which the section Not signed off describes.
+The figures below come from the release 2.0 layout, built from a clean
+checkout of commit ``e0eaf49`` with an empty build folder, and from the
+sign-off run, the project's checks and the hand-off checks of that build.
+Release 2.0 has the function of release 1.1 on the floorplan, pads and outline
+of release 1.0, and it clocks registers only in cycles in which they can take
+a new value. Each line engine has a clock gate that its own requests open, and
+synthesis gates the register banks that load under one enable
+(*Ruidoso-IWF specification*, section Clock gates). Its whole sign-off run
+passes 28 checks, among them timing in all three modes at both corners (clock
+gate enables included), DRC, LVS, static IR drop, equivalence, the power goal
+and the testbench on the final netlist, and it ends open on one item, which
+the section Not signed off describes.
 
-Release 1.1 is the same die with three more gates, added by an ECO on the
-release 1.0 layout so that counter 123 also counts the register requests
-that the chip drops (*Ruidoso-IWF interface*, section Releases). Its pads,
-pins, outline, clock trees and every release 1.0 cell are unchanged, and
-its timing equals release 1.0's in every mode and corner, so you can place
-either release with these notes. The hand-off package of each is built by
-``make handoff``, release 1.1's in ``build/eco1/handoff``.
+Releases 1.0 and 1.1 have the same pads, pins, outline and constraints, so you
+can place and constrain any release with these notes (*Ruidoso-IWF interface*,
+section Releases). Release 1.1 is the release 1.0 layout with three more
+gates, added by an ECO so that counter 123 also counts the register requests
+that the chip drops. Both draw 86.58 mW at the sustained workload, against
+40.0 mW for release 2.0, and their scan capture results differ from release
+2.0's (section Test). Their hand-off packages are built from commit
+``e5917c3``, where ``make handoff`` writes release 1.0's in ``build/handoff``
+and release 1.1's in ``build/eco1/handoff``. Their own figures stand in the run
+records *Closure and release 1.0* and *ECO 1 and release 1.1*.
 
 Pad ring
 --------
@@ -180,7 +188,7 @@ keeps the Ethernet interframe gap meets.
 Each clock enters through its input pad and a tree inside the die. Insertion
 delay is counted from the input pad cell, and the figure from the port adds the
 board driver's delay into the pad (``sg13g2_buf_8`` in the constraints). The
-figures come from the project's clock check on the release 1.0 layout, with
+figures come from the project's clock check on the release 2.0 layout, with
 extracted wires and no derates. The scan clocks are those of the test modes.
 
 .. list-table::
@@ -193,42 +201,42 @@ extracted wires and no derates. The scan clocks are those of the test modes.
      - Insertion, fast corner (from the port)
      - Skew, slow and fast
    * - ``core_clk``
-     - 17,539
-     - 2.748 ns (3.789 ns)
-     - 1.358 ns (1.792 ns)
-     - 0.357 ns, 0.199 ns
+     - 17,507
+     - 3.083 ns (4.124 ns)
+     - 1.508 ns (1.942 ns)
+     - 0.478 ns, 0.245 ns
    * - ``rmii_clk``
      - 290
-     - 0.723 ns (1.763 ns)
-     - 0.328 ns (0.762 ns)
-     - 0.044 ns, 0.032 ns
+     - 0.952 ns (1.993 ns)
+     - 0.419 ns (0.853 ns)
+     - 0.116 ns, 0.049 ns
    * - ``scan_clk0``
      - 6,772
-     - 2.401 ns (3.441 ns)
-     - 1.194 ns (1.629 ns)
-     - 0.308 ns, 0.175 ns
+     - 2.412 ns (3.452 ns)
+     - 1.163 ns (1.597 ns)
+     - 0.301 ns, 0.139 ns
    * - ``scan_clk1``
-     - 5,838
-     - 2.509 ns (3.550 ns)
-     - 1.203 ns (1.637 ns)
-     - 0.301 ns, 0.179 ns
+     - 5,806
+     - 2.556 ns (3.596 ns)
+     - 1.228 ns (1.662 ns)
+     - 0.343 ns, 0.143 ns
    * - ``scan_clk2``
      - 4,929
-     - 2.310 ns (3.350 ns)
-     - 1.144 ns (1.578 ns)
-     - 0.281 ns, 0.156 ns
+     - 2.468 ns (3.508 ns)
+     - 1.190 ns (1.624 ns)
+     - 0.416 ns, 0.218 ns
    * - ``scan_clk3``
      - 290
-     - 0.723 ns (1.763 ns)
-     - 0.328 ns (0.762 ns)
-     - 0.044 ns, 0.032 ns
+     - 0.952 ns (1.993 ns)
+     - 0.419 ns (0.853 ns)
+     - 0.116 ns, 0.049 ns
 
 Every figure is within the targets of 3.5 ns of insertion from the pad and
-0.6 ns of skew. The sinks of ``core_clk`` include the clock pins of the ten
-SRAMs. The
-seventeen E1 transmit pins switch within 2.233 ns of each other at the slow
-corner and 1.167 ns at the fast corner (the project's pin spread check on the
-same layout), against 5 ns.
+0.6 ns of skew. Every flop behind a clock gate counts as a sink, and the sinks
+of ``core_clk`` include the clock pins of the ten SRAMs. The seventeen E1
+transmit pins switch within 1.947 ns of each other at the slow corner and
+1.026 ns at the fast corner (the project's pin spread check on the same
+layout), against 5 ns.
 
 Resets
 ------
@@ -255,7 +263,8 @@ synchronizers take the release at any phase.
 
 Each domain reset reaches its flops through a buffer tree of at most eight
 loads per buffer, rooted at the test bypass mux of its synchronizer. The
-insertion delays of the release 1.0 layout are counted from that mux.
+figures come from the flow's reset report on the final release 2.0 layout,
+with its routed parasitics, and the insertion delays are counted from that mux.
 
 .. list-table::
    :header-rows: 1
@@ -270,25 +279,25 @@ insertion delays of the release 1.0 layout are counted from that mux.
      - Skew, fast
    * - ``core_rst_n``
      - 956
-     - 157
-     - 0.794 to 1.944 ns
-     - 1.150 ns
-     - 0.308 to 0.823 ns
-     - 0.515 ns
+     - 165
+     - 0.755 to 2.178 ns
+     - 1.423 ns
+     - 0.304 to 0.907 ns
+     - 0.603 ns
    * - ``dp_rst_n``
-     - 9,407
-     - 1,376
-     - 1.032 to 2.407 ns
-     - 1.375 ns
-     - 0.413 to 0.974 ns
-     - 0.562 ns
+     - 9,348
+     - 1,369
+     - 1.173 to 2.536 ns
+     - 1.363 ns
+     - 0.454 to 1.114 ns
+     - 0.659 ns
    * - ``rmii_rst_n``
      - 112
-     - 19
-     - 0.500 to 0.798 ns
-     - 0.298 ns
-     - 0.200 to 0.327 ns
-     - 0.127 ns
+     - 18
+     - 0.566 to 0.744 ns
+     - 0.177 ns
+     - 0.227 to 0.304 ns
+     - 0.077 ns
 
 After a chip reset every link is disabled, and your host software enables
 links and bundles with register writes. A register request is taken in the
@@ -345,13 +354,13 @@ low. ``scan_en`` high shifts the chains and holds every clock gate open.
      - ``e1_rx_clk[1]`` (4)
      - ``e1_rx_data[3]`` (15)
      - ``e1_tx_data[3]`` (16)
-     - 2,906
+     - 2,890
    * - 4
      - 1
      - ``e1_rx_clk[1]`` (4)
      - ``e1_rx_data[4]`` (18)
      - ``e1_tx_data[4]`` (19)
-     - 2,906
+     - 2,890
    * - 5
      - 2
      - ``e1_rx_clk[2]`` (7)
@@ -371,10 +380,12 @@ low. ``scan_en`` high shifts the chains and holds every clock gate open.
      - ``e1_tx_data[7]`` (28)
      - 290
 
-The chain lengths are those of the final netlist of the release 1.0 layout.
+The chain lengths are those of the final netlist of the release 2.0 layout.
 No chain inverts, so each scan-out bit equals the bit shifted in as many
-cycles earlier as its chain has flops. The project's scan shift check
-flushed all eight chains on that netlist with the staggered clocks below.
+cycles earlier as its chain has flops. The project's scan shift checks
+flushed all eight chains on that netlist with the staggered clocks below,
+without delays and with the routed delays of the slow and fast corners, with no
+timing check violation.
 
 Tester timing
 ~~~~~~~~~~~~~
@@ -422,7 +433,7 @@ Sequence
 
 1. Stop ``core_clk`` low, hold the four scan clocks low and ``rst_n`` high,
    and set ``test_mode`` high and ``scan_en`` high.
-2. Shift in the first pattern, 2,906 cycles for the longest chain (116 µs).
+2. Shift in the first pattern, 2,890 cycles for the longest chain (116 µs).
 3. Stop the scan clocks low, set ``scan_en`` low, and pulse each group clock
    once in the same staggered order to capture.
 4. Stop the scan clocks low, set ``scan_en`` high, and shift the captured
@@ -435,6 +446,14 @@ one core period (8.566 ns). The test constraints bound ``rst_n`` to every
 flop by the same 8.566 ns and check no removal, because no scan clock runs
 while it changes. Capture is stuck-at only, and at-speed capture is not
 supported.
+
+In capture ``scan_en`` is low, and every clock gate follows its enable as the
+loaded state sets it. A flop behind a closed gate keeps its loaded value. The
+gates of the line engines are new in release 2.0, so its capture results
+differ from those of releases 1.0 and 1.1, and test patterns must be generated
+for the netlist of the release that you test. The enables come from scan
+flops, configuration flops and synchronizers, so a pattern can open or close
+any gate (*Ruidoso-IWF specification*, section Clock gates).
 
 Constraints
 -----------
@@ -510,6 +529,12 @@ The core grid is a TopMetal1 and TopMetal2 mesh joined to a core ring, and
 only the five core pairs feed it. Bond every ``VDD`` and ``VSS`` pad, because
 the IR figures below assume all five pairs.
 
+Release 2.0 draws 40.0 mW at the testbench's sustained workload in sign-off's
+power check, within the 60 mW that the specification sets. Releases 1.0 and
+1.1 draw 86.58 mW at the same workload, because most of their flops take a
+clock edge in every core cycle (run record *Power at the sustained workload,
+release 1.1*).
+
 The static drop must stay within 2% on each rail at 1.25 times the power of
 two cases, full load and each shift group alone. Sign-off checks the full-load
 workload at its own power against 1.6%, which is the same limit because static
@@ -527,36 +552,37 @@ rate, and checks 1.25 times that power against 2%.
      - ``VSS``
      - Run
    * - Full load, the workload
-     - 86.6 mW
-     - 0.506%
-     - 0.441%
+     - 40.0 mW
+     - 0.265%
+     - 0.251%
      - Sign-off
    * - Shift group 0 alone, at 1.25 times
-     - 52.5 mW
-     - 0.427%
-     - 0.392%
+     - 49.1 mW
+     - 0.389%
+     - 0.373%
      - Shift IR check
    * - Shift group 1 alone, at 1.25 times
-     - 85.0 mW
-     - 0.480%
-     - 0.462%
+     - 72.0 mW
+     - 0.464%
+     - 0.468%
      - Shift IR check
    * - Shift group 2 alone, at 1.25 times
-     - 81.8 mW
-     - 0.537%
-     - 0.511%
+     - 68.6 mW
+     - 0.458%
+     - 0.418%
      - Shift IR check
    * - Shift group 3 alone, at 1.25 times
-     - 3.8 mW
-     - 0.066%
-     - 0.073%
+     - 2.9 mW
+     - 0.057%
+     - 0.057%
      - Shift IR check
 
-Every figure comes from the release 1.0 layout. Each drop is measured from the
-core pads to the cells. At 1.25 times the full-load power the die's own drop
-is 1.25 × 0.506% = 0.63% of ``VDD``. The drops of the die, the package, the
-bond wires and the board add, so those outside the die must stay within about
-1.37% at that power.
+Every figure comes from the sign-off run and the shift IR check of the release
+2.0 build. Each drop is measured from the core pads to the cells. At 1.25
+times the full-load power the die's own drop is 1.25 × 0.265% = 0.33% of
+``VDD``. The drops of the die, the package, the bond wires and the board add,
+so those outside the die must stay within about 1.67% at that power. The
+figures of releases 1.0 and 1.1 stand in their own hand-off packages.
 
 Keep-out
 --------
@@ -590,12 +616,12 @@ module::
     layout.delete_cell(layout.cell("ruidoso_keepout_fill").cell_index())
     layout.write("ruidoso_open.gds")
 
-The monitor must then bring at least 14% Activ, 13% Metal1, 22% Metal2, 19%
-Metal3, 16% Metal4 and 15% Metal5 over the keep-out, evenly spread, for that
-window to reach 25% again. On the baseline layout of commit ``9edb0bb`` the
-kit's density deck passes with the cell in place, and the window reaches 34.3%
-on Activ and 40.3% to 45.0% on the metals; without the cell it falls to 14.1%
-to 18.8%.
+The monitor must then bring enough Activ and Metal1 to Metal5 over the
+keep-out, evenly spread, for that window to reach 25% again on each layer. On
+the release 2.0 layout the kit's density deck passes with the cell in place.
+The density of that window alone, with and without the cell, is not reported
+for this layout, so run the density deck on the die with the monitor in
+place.
 
 Hand-off views
 --------------
@@ -663,7 +689,7 @@ Netlists and parasitics
 
 ``ruidoso_physical.v`` holds every instance of the layout. ``ruidoso.v`` leaves
 out the cells that have no logic: row fill, antenna diodes, bond pads, pad ring
-fill and the corner cells (166,462 instances of 13 cells). The supply pads stay
+fill and the corner cells (162,686 instances of 13 cells). The supply pads stay
 in both, because they carry the die's supply ports. The layout has no decap
 cells.
 
@@ -749,12 +775,12 @@ The drop is solved for each case at the typical corner at 1.25 times its power,
 with the core grid fed only at the five core pad pairs through the pad row's
 rails, and held to 2% on each rail. Full load takes the power of each instance
 at the testbench's sustained workload, as the sign-off power check lists it
-(86.6 mW, of which the core grid carries 85.1 mW). Each shift group toggles its
+(40.0 mW, of which the core grid carries 38.6 mW). Each shift group toggles its
 own flops at 50% data activity as if clocked at 100 MHz, with the other groups
 idle. Each map shows the largest drop in every 5 µm square, with the worst pin
 circled.
 
-.. list-table:: Static drop of the release 1.0 layout, at 1.25 times the power
+.. list-table:: Static drop of the release 2.0 layout, at 1.25 times the power
    :header-rows: 1
    :widths: 22 14 16 16 32
 
@@ -764,41 +790,35 @@ circled.
      - ``VSS`` (mV, %)
      - Worst place, ``VDD`` and ``VSS`` (µm)
    * - Full load
-     - 106.4
-     - 6.55, 0.55
-     - 6.33, 0.53
-     - (1594, 1924), (1565, 1921)
+     - 48.2
+     - 3.90, 0.33
+     - 4.21, 0.35
+     - (1566, 1675), (1565, 1671)
    * - Shift group 0
-     - 52.5
-     - 5.13, 0.43
-     - 4.70, 0.39
-     - (1186, 1032), (1537, 787)
+     - 49.1
+     - 4.67, 0.39
+     - 4.47, 0.37
+     - (1592, 971), (1584, 975)
    * - Shift group 1
-     - 85.0
-     - 5.76, 0.48
-     - 5.54, 0.46
-     - (813, 2446), (1167, 2797)
+     - 72.0
+     - 5.57, 0.46
+     - 5.61, 0.47
+     - (1412, 2529), (1563, 2487)
    * - Shift group 2
-     - 81.8
-     - 6.44, 0.54
-     - 6.13, 0.51
-     - (1565, 1645), (1565, 1973)
+     - 68.6
+     - 5.50, 0.46
+     - 5.01, 0.42
+     - (2123, 1818), (2141, 1799)
    * - Shift group 3
-     - 3.8
-     - 0.79, 0.07
-     - 0.88, 0.07
-     - (2764, 2150), (2713, 2072)
+     - 2.9
+     - 0.69, 0.06
+     - 0.68, 0.06
+     - (2699, 1531), (2745, 1444)
 
 The sign-off drop check on the same layout feeds the grid at the bond pads
-themselves and gives 0.51% (6.07 mV) on ``VDD`` and 0.44% (5.3 mV) on ``VSS``
-at the unscaled workload power.
-
-.. figure:: images/ir_full_vdd.png
-   :width: 480
-
-   Static drop on ``VDD`` at full load, 1.25 times the workload's power, on
-   the release 1.0 layout. The SRAMs and the keep-out carry no standard
-   cells and stay blank.
+themselves and gives 0.265% (3.18 mV) on ``VDD`` and 0.251% (3.01 mV) on
+``VSS`` at the unscaled workload power. The SRAMs and the keep-out carry no
+standard cells and stay blank in the maps.
 
 Checks
 ~~~~~~
@@ -833,15 +853,17 @@ fails.
        (*Ruidoso-IWF specification*, section Pads), in that order
      - Two RMII pads exchanged
 
-On the release 1.0 layout, with a sign-off run of the same layout, all four
-checks passed. Both netlists were proved equal to the RTL, and the pinout
-check found the 79 pads in the specification's order. The 18 slack figures
-were all within 1.5 ps of the sign-off report, for example 0.2595 ns of setup
-in ``func`` at the slow corner against 0.2593 ns and 0.0981 ns of hold at the
-fast corner against 0.0980 ns. The four self-tests were last run on the
-layout of commit 9edb0bb, where they took 105 s.
+On the release 2.0 layout, with the sign-off run of the same build, all four
+checks passed. The core netlist was proved equal to the core's RTL, both
+netlists of the die were proved equal to the RTL with it, and the pinout check
+found the 79 pads in the specification's order. The 18 slack figures were all
+within 2.5 ps of the sign-off report, for example 0.4373 ns of setup in
+``func`` at the slow corner against 0.4378 ns and 0.0953 ns of hold at the
+fast corner against 0.0953 ns. The four self-tests were not run on the release
+2.0 build. They were last run on the layout of commit 9edb0bb, where they took
+105 s.
 
-.. list-table:: Routed netlist of the release 1.0 layout, and the model's difference from it, derated, in ns
+.. list-table:: Routed netlist of the release 2.0 layout, and the model's difference from it, derated, in ns
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -850,33 +872,33 @@ layout of commit 9edb0bb, where they took 105 s.
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``e1_tx_data[0]`` clock to output, late
-     - 8.604, +0.001
-     - 5.355, +0.001
-     - 3.690, +0.001
+     - 8.487, 0.000
+     - 5.295, +0.001
+     - 3.651, +0.001
    * - ``e1_tx_data[0]`` clock to output, early
-     - 7.592, -0.006
-     - 4.552, 0.000
-     - 3.035, 0.000
+     - 7.435, -0.007
+     - 4.456, 0.000
+     - 2.978, 0.000
    * - ``e1_tx_clk`` clock to output, late
-     - 8.056, +0.001
-     - 5.059, 0.000
-     - 3.504, 0.000
+     - 8.496, 0.000
+     - 5.313, 0.000
+     - 3.665, 0.000
    * - ``e1_tx_clk`` clock to output, early
-     - 6.885, -0.005
-     - 4.143, 0.000
-     - 2.789, 0.000
+     - 7.283, -0.006
+     - 4.373, 0.000
+     - 2.935, 0.000
    * - ``rmii_rxd[0]`` setup slack
-     - 17.036, -0.007
-     - 17.927, 0.000
-     - 18.451, 0.000
+     - 17.109, -0.007
+     - 17.963, 0.000
+     - 18.469, 0.000
    * - ``rmii_rxd[0]`` hold slack
-     - 1.159, 0.000
-     - 0.697, 0.000
-     - 0.459, 0.000
+     - 1.072, 0.000
+     - 0.652, 0.000
+     - 0.435, 0.000
    * - ``core_clk`` minimum period
-     - 8.306, 0.000
-     - 5.115, 0.000
-     - 3.399, 0.000
+     - 8.129, 0.000
+     - 4.977, 0.000
+     - 3.216, 0.000
 
 The check gives both netlists the same board constraints: the functional clocks
 and uncertainties, test mode and scan enable held low, an ``sg13g2_buf_8``
@@ -913,12 +935,13 @@ Building
 flops and power grid, global placement with chain stitching, and detailed
 placement. ``make final`` adds the clock trees, global and detailed routing
 with a repair round on the extracted wires, fill, the seal ring and the GDS.
-``make handoff`` then writes the views above in about 10 minutes, and ``make
+``make handoff`` then writes the views above in about 3 minutes, and ``make
 check_handoff`` checks them against a sign-off run of the same layout. ``make
 views`` and ``make check_views`` write and check the timing models alone.
 ``make ci`` runs the functional checks, the flow through global placement, the
-floorplan check, equivalence, the early sign-off, the scan flush and the reset
-check. ``make signoff`` rebuilds every stage from a clean checkout and runs the
+floorplan check, equivalence, the early sign-off, the scan flush, the reset
+check and the proof that each line engine's registers hold without a clock
+request. ``make signoff`` rebuilds every stage from a clean checkout and runs the
 sign-off and the project's own checks. The tools that each step uses are
 listed in the tools folder.
 
@@ -943,7 +966,7 @@ Your host software must keep to these limits:
 Not signed off
 --------------
 
-The design is not signed off. The sign-off of the release 1.0 layout ends
+The design is not signed off. The sign-off of the release 2.0 layout ends
 ``SIGNOFF OPEN`` with one item failing, and the open items stand in the
 sign-off's list of pending misses:
 
@@ -951,16 +974,16 @@ sign-off's list of pending misses:
   each net's pin lies on its bond pad's TopMetal2 at the die edge. The nets
   have no wire above Metal5. The project's signal layer check stands in for
   this item: it reads every signal wire and via of the final layout and finds
-  none above Metal5 on the release 1.0 layout. The item is a fault of
+  none above Metal5 on the release 2.0 layout. The item is a fault of
   the check, and nothing is signed off while it stands.
 * The testbench misses the sign-off's 40 s budget. Its eleven runs simulate
-  35.4 ms of chip time and took 442 s together in the sign-off of the release
-  1.0 layout, where all eleven pass on the RTL, and in the gatesim check on
+  35.2 ms of chip time and took 338 s together in the sign-off of the release
+  2.0 layout, where all eleven pass on the RTL, and in the gatesim check on
   the synthesized and the final netlist from four starts each, 88 runs in
   all.
 
-The kit's extra DRC decks are not run. On the release 1.0 layout the main and
-density decks pass with no marker, and LVS passes 25 of 25 items (run record
-*Closure and release 1.0*). The same run with the release bars ends
+The kit's extra DRC decks are not run. On the release 2.0 layout the main and
+density decks pass with no marker, and LVS passes 25 of 25 items. No run with
+the release bars was made on this layout. On release 1.0 that run ended
 ``SIGNOFF FAIL`` on the routing item alone, since a release allows no open
-item.
+item (run record *Closure and release 1.0*).

@@ -41,8 +41,7 @@ SIGNOFF_JOBS=12` with `--record`, and `make handoff check_handoff` (run record *
 open only on the routing check's layer item (a tool row, as for releases 1.0 and 1.1). The power
 goal passes. Open, besides that row: `bench_time` (159 s against 40 s) and
 `pool_2ms_worst_alignment` (N1), both in `signoff/pending`; review findings G10 and E2, which need
-a bench run that the locked bench does not have; no capture patterns were generated. The
-integration notes still give release 1.0's layout figures. `.ci/run` on a clean clone of
+a bench run that the locked bench does not have; no capture patterns were generated. `.ci/run` on a clean clone of
 `83faf3b`, with an empty home folder, passed all ten steps in 1,120 s on 15 cores.
 
 Releases 1.0 and 1.1 build from commit `e5917c3` (`make final`, then `make eco1`); this tree no
