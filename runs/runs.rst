@@ -219,3 +219,33 @@ uncommitted working tree that the run synthesized, on 2026-12-20.
      - 0, both
      - 3,369,489 and 3,369,526
      - ECO 1 and release 1.1
+   * - ``2.0-trial``
+     - ``564cec2``
+     - not recorded
+     - GDS, whole sign-off ``FAIL`` on the clock slew at five flop pins
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - Release 2.0 (RTL freeze): first layout with the gates, 42.4 mW
+   * - ``release-2.0``
+     - ``e0eaf49``
+     - 64,865
+     - GDS from an empty build, whole sign-off ``OPEN`` on the tool row, hand-off checks pass
+     - +0.441 flow final; sign-off +0.438
+     - sign-off 0
+     - +0.098 flow final; sign-off +0.095
+     - 492
+     - 0
+     - 3,297,127
+     - Release 2.0
+
+The release run's build folder was not kept, so two figures of ``release-2.0`` come from a
+rebuild of ``e0eaf49`` from an empty build folder with ``make final THREADS=8``: the global
+route's last overflow (492 tracks on 330 gcell edges) and the design area of the flow's final
+report. The rebuild gave the release run's final slacks (+0.441 and +0.098 ns) and, in sign-off's
+``routing`` check (``--only routing``), its wire length of 8,740,530 µm and the same open
+``top_layer`` item. The ``2.0-trial`` figures marked not recorded were not kept from that run;
+its record is the section RTL freeze of *Release 2.0*.

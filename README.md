@@ -42,7 +42,9 @@ open only on the routing check's layer item (a tool row, as for releases 1.0 and
 goal passes. Open, besides that row: `bench_time` (159 s against 40 s) and
 `pool_2ms_worst_alignment` (N1), both in `signoff/pending`; review findings G10 and E2, which need
 a bench run that the locked bench does not have; no capture patterns were generated. `.ci/run` on a clean clone of
-`83faf3b`, with an empty home folder, passed all ten steps in 1,120 s on 15 cores.
+`645c009`, with an empty home folder, passed all ten steps in 684 s on 15 cores (1,120 s on
+`83faf3b`). A rebuild of `e0eaf49` from an empty build folder gave the same layout by the
+flow's final slacks and sign-off's wire length, and the routing check's same layer item.
 
 Releases 1.0 and 1.1 build from commit `e5917c3` (`make final`, then `make eco1`); this tree no
 longer has ECO 1's patched build, since its function is in `rtl/` and `tb/`.
