@@ -247,5 +247,5 @@ rebuild of ``e0eaf49`` from an empty build folder with ``make final THREADS=8``:
 route's last overflow (492 tracks on 330 gcell edges) and the design area of the flow's final
 report. The rebuild gave the release run's final slacks (+0.441 and +0.098 ns) and, in sign-off's
 ``routing`` check (``--only routing``), its wire length of 8,740,530 µm and the same open
-``top_layer`` item. The ``2.0-trial`` figures marked not recorded were not kept from that run;
+``top_layer`` item, and the committed layout picture byte for byte. The ``2.0-trial`` figures marked not recorded were not kept from that run;
 its record is the section RTL freeze of *Release 2.0*.
