@@ -50,6 +50,7 @@ include tools/equivalence.mk
 include scripts/checks.mk
 include scripts/timing_sim.mk
 include formal/gate_proof.mk
+include formal/edge_proof.mk
 include tools/engine_equivalence.mk
 
 # Hand-off package and its checks
@@ -72,7 +73,7 @@ early: $(OUT_DIR)/place_global.def
 # Continuous integration
 # Every step runs, so one report shows all failures. The function checks run beside the flow and the
 # steps that follow it, which need its placed design.
-CI_FLOW_STEPS := place_global check_floorplan check-floorplan-selftest equivalence early ci_scan_shift ci_reset_xcheck gate_proof
+CI_FLOW_STEPS := place_global check_floorplan check-floorplan-selftest equivalence early ci_scan_shift ci_reset_xcheck gate_proof edge_proof
 CI_STEPS := function $(CI_FLOW_STEPS)
 CI_RESULTS ?= build/ci/results.txt
 CI_FUNCTION_LOG := build/ci/function.log
@@ -118,7 +119,7 @@ ci:
 # Full sign-off
 # The project's own scripts run after the sign-off command, and every failure is reported.
 PROJECT_CHECKS := check_floorplan utilization tx_spread clock_tree hold_buffers shift_ir scan_shift timed_scan_shift \
-  reset_xcheck signal_layers gate_proof
+  reset_xcheck signal_layers gate_proof edge_proof
 
 # The whole run writes its figures to the run table of sign-off figures
 SIGNOFF_RECORD ?= --record
