@@ -35,12 +35,12 @@ Line to Ethernet
 
 Each receive engine (``e1_rx_engine``) passes its link's clock and data through
 one two-flop synchronizer and takes a bit at each rising edge of the
-synchronized clock. It finds flags and aborts, deletes stuffed zeros, checks
-FCS-16 or FCS-32 and parses address, control, protocol and, for an MP fragment,
-the MP header. It stores only what leaves the chip: the fragment data of an MP
-fragment, or the protocol and information fields of a control frame. The bytes
-go to the pool writer in 32-bit words, with one request outstanding per
-engine.
+synchronized clock, which is a high sample that follows a low one. It finds
+flags and aborts, deletes stuffed zeros, checks FCS-16 or FCS-32 and parses
+address, control, protocol and, for an MP fragment, the MP header. It stores
+only what leaves the chip: the fragment data of an MP fragment, or the
+protocol and information fields of a control frame. The bytes go to the pool
+writer in 32-bit words, with one request outstanding per engine.
 
 The pool writer (``pool_writer``) serves the engines in turn. It takes a
 32-byte block from the free list whenever a frame needs one, and links the
@@ -733,7 +733,9 @@ Link disabled or reset in mid-frame
    arrives, and stays open through the outstanding word request, the abort
    and its grant. When the enable rises again, the engine ignores the line
    for two cycles and then hunts for a flag, so a frame is received only
-   from the first flag after the enable. A transmit engine that gets a link reset
+   from the first flag after the enable. The two cycles are the depth of the
+   line synchronizer, so the first bit comes from a line clock edge sampled
+   after the enable. A transmit engine that gets a link reset
    ends the frame in progress with an abort and goes on with flags. One that
    loses its enable holds its pin at 1, which the far end also takes as an
    abort. Either way the link's queue is emptied.
@@ -1114,8 +1116,9 @@ No port accepts a transfer while the logic behind it is in reset:
      - While that logic is in reset
    * - ``e1_rx_clk``, ``e1_rx_data``
      - Receive engine
-     - The synchronizers are held at 0, so no bit is sampled. A link reset
-       lasts one cycle and makes the engine hunt for the next flag.
+     - No bit is sampled. The line clock's synchronizer bit and edge flop
+       are held at 1 and the data bit at 0. A link reset lasts one cycle and
+       makes the engine hunt for the next flag.
    * - ``e1_tx_data``
      - Transmit engine
      - Held at 1
@@ -1161,6 +1164,34 @@ bundle once in eight cycles, so the walk takes 8 × (``WINDOW`` + 1) cycles
 transmit side the bundle's numbering restarts at 0 with the next packet that
 the fragmenter takes up. The packet being fragmented keeps its numbers, and
 staged packets and queued fragments are kept.
+
+Line sampling after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A receive engine takes its first bit after a reset at a high sample of the
+line clock that follows a low sample taken after the release. The clock bit
+of the line synchronizer and the edge flop reset to 1 for this. With both at
+0, as in release 2.0, a line clock that was high at the release reached the
+edge detector as a rising edge two cycles later, and the engine took a bit
+that the line did not send. Resetting the edge flop to 1 alone is not enough,
+because the synchronizer still passes its two low reset values after the
+release.
+
+Of the resets that reach an engine, only the datapath reset could give that
+bit, because it keeps the link enabled and the settle stages open together
+with the synchronizer output. A chip reset clears every link enable, and an
+enable that rises later passes the two settle stages, which take as long as
+the synchronizer. A link reset reaches neither the synchronizer nor the settle
+stages.
+
+A formal check proves the rule on the engine clocked in every cycle from
+reset, with ``rst_n``, the enable, the link reset and the line free. A bit is
+taken exactly two cycles after each real edge of the line clock on an enabled
+link, and at no other time. A real edge is a low and then a high sample of
+``rx_clk``, both taken since the last reset. The settle stages hold without a
+clock request, as the Equivalence section states, so the rule also holds
+behind the gate. The same check fails on release 2.0's engine after a release
+with the line clock high.
 
 Floorplan
 ---------
