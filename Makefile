@@ -154,6 +154,13 @@ signoff: $(SIGNOFF_INPUTS)
 
 release: release_run
 
+# Kit's extra DRC rules, once on a base layer's final GDS
+EXTRA_DRC_OUT ?= $(SIGNOFF_OUT)/extra_drc
+
+.PHONY: extra_drc
+extra_drc: $(OUT_DIR)/final.gds
+	signoff run signoff/$(TOP)_extra_drc.toml -j $(SIGNOFF_JOBS) --only drc -v --out $(EXTRA_DRC_OUT)
+
 # Documents
 DOCS := $(wildcard doc/*.rst)
 

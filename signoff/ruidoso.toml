@@ -113,7 +113,7 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
        "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 
-# The kit's extra DRC rules are left out, as a release of this size leaves them out. On the
-# 3,145 um die one of their decks ran over two hours on one core, while the others found nothing.
+# The kit's extra DRC rules run once on each base layer, in a run of their own (make extra_drc),
+# because on the 3,145 um die one of their decks ran over two hours on one core.
 [decks]
 extra_rules = false
