@@ -5,9 +5,10 @@ Ruidoso-IWF joins sixteen E1 links to one RMII Ethernet port. This page gives
 everything that you can see at the pins: the ports, the line and frame
 formats, the host protocol, the registers and the counters. A testbench can be
 written from it alone. The structure behind it is given in
-*Ruidoso-IWF specification*. The page describes releases 1.1 and 2.0, which
-have the same function. Release 1.0 differs only in what counter 123 counts,
-as the section Releases says.
+*Ruidoso-IWF specification*. The page describes releases 1.1, 2.0 and 3.0,
+which have the same function but for the first line bit after a datapath
+reset. Release 1.0 differs only in what counter 123 counts, as the section
+Releases says.
 
 Ports
 -----
@@ -658,7 +659,8 @@ Releases
 All releases have the same pins, pads, outline and port timing. Release 1.1
 is an ECO on the layout of release 1.0. Release 2.0 is a new layout of
 release 1.1's function, which clocks registers only when they can take a new
-value, so it draws less power.
+value, so it draws less power. Release 3.0 is a new layout with spare cells
+for later changes in the metal layers.
 
 .. list-table::
    :header-rows: 1
@@ -677,3 +679,9 @@ value, so it draws less power.
      - As 1.1 at the pins. Scan capture results differ, because registers
        behind a closed clock gate keep their loaded value, so test patterns
        are generated for each release's netlist.
+   * - 3.0
+     - As 2.0, except that after a datapath reset a link takes its first bit
+       only at a rising edge of ``e1_rx_clk`` that follows a low level seen
+       after the release. Releases 1.0 to 2.0 can take one bit that the line
+       did not send when ``e1_rx_clk`` is high at the release of a datapath
+       reset on an enabled link. The spare cells have no function.
