@@ -3,7 +3,6 @@
 
 import argparse
 import collections
-import math
 import re
 import statistics
 from pathlib import Path
@@ -41,13 +40,11 @@ GROUP = re.compile(r"GROUP (\w+) (\S+)$")
 COUNT = re.compile(r"CLOCK (\S+) (\S+) (\d+)$")
 
 
-# Give values under 1 uW two significant digits, since the rows below closed gates are that small
+# Mark values under 1 uW apart from zero, since the rows below closed gates are that small
 def milliwatts(value):
     if value == 0:
         return "0"
-    if abs(value) >= 0.001:
-        return f"{value:,.3f}"
-    return f"{value:.{1 - math.floor(math.log10(abs(value)))}f}"
+    return f"{value:,.3f}" if abs(value) >= 0.0005 else "< 0.001"
 
 
 def read_clocks(folder):
@@ -363,6 +360,21 @@ def main():
                       f"{sum(1 for name in members if kind[name] == 'sram'):,}", ", ".join(named)])
     out.write(f"Flops and SRAMs of each clock and group, with the units that hold 5% of them or more, {options.name}\n\n")
     write_table(out, ["Clock", "Flops", "SRAMs", "Units"], [16, 10, 10, 64], table)
+
+    # Ungated flops by unit
+    ungated = collections.defaultdict(lambda: {"flops": 0, "watts": 0.0, "clocks": set()})
+    for name, (domain, level) in sinks.items():
+        if level == "ungated":
+            row = ungated[result["unit"][name]]
+            row["flops"] += 1
+            row["watts"] += min(power[name]["internal"], energy[cells[name]["type"]] * flops[name]["edges"])
+            row["clocks"].add(domain_label(domain))
+    table = []
+    for unit, row in sorted(ungated.items(), key=lambda item: -item[1]["watts"]):
+        table.append([label(unit), f"{row['flops']:,}", ", ".join(sorted(row["clocks"])), milliwatts(row["watts"] * 1e3),
+                      f"{100 * row['watts'] * 1e3 / all_mw:.2f}"])
+    out.write(f"Ungated flops by unit, with their clock pins' internal power, {options.name}\n\n")
+    write_table(out, ["Unit", "Flops", "Clock", "Clock pins (mW)", "Of clock power (%)"], [36, 10, 24, 14, 14], table)
 
     # Energy per clock edge
     table = [[f"``{cell_type}``", f"{sum(1 for flop in flops.values() if flop['type'] == cell_type):,}",
