@@ -1359,6 +1359,14 @@ macros, holds the RMII MAC by its pads, the egress, the classifier, the
 fragmenter and the configuration unit. Each E1 transmit flop, the
 ``e1_tx_clk`` flop and each RMII output flop is placed by its pad.
 
+The counters unit's registers are held, during global placement, in a band
+250 µm wide beside the east edge of the descriptor SRAM, which is narrower
+than the other macros of its column. Its selection path runs from the group
+register through the 128 pending counts twice in one cycle. Left free, the
+pending counts follow their event sources, and in the first layout of
+release 3.0 that path crossed the SRAM block four times and missed setup by
+7.6 ns. The events themselves are single bits with a whole cycle each.
+
 Power grid
 ~~~~~~~~~~
 

@@ -16,10 +16,11 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_d
 # SRAM block.
 repair_tie_fanout -separation $tie_separation
 
-# Output flops and engines by their pads, read-data flops by their SRAMs
+# Output flops and engines by their pads, read-data flops and counters by their SRAMs
 source $flow_dir/port_flops.tcl
 source $flow_dir/sram_flops.tcl
 source $flow_dir/engine_regions.tcl
+source $flow_dir/counter_region.tcl
 
 # Place, then legalize so the checks and the chain order see real sites.
 # The engine bands only guide global placement: legalization would keep

@@ -75,6 +75,7 @@ set chain_band 50.0
 
 # Placement: engine registers held in a band in front of their link's pads
 set engine_band_depth 250.0
+set counter_band_width 250.0
 set place_density 0.55
 set tie_separation 1.0
 set max_displacement 200
