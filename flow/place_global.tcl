@@ -37,6 +37,9 @@ puts "place_global: cells placed"
 
 # Chains by location, then place the scan-out muxes
 source $flow_dir/scan_stitch.tcl
+
+# Spare groups, fixed and off the chains, then legalize the logic around them
+source $flow_dir/spares.tcl
 global_connect
 detailed_placement -max_displacement $max_displacement
 

@@ -80,6 +80,29 @@ set place_density 0.55
 set tie_separation 1.0
 set max_displacement 200
 
+# Spare groups for metal-only changes: the cells of one group, and the pins
+# tied high, so that the flops sit with reset released. Every logic cell must
+# find a group within the reach. Groups are anchored on a shorter pitch,
+# because a group spreads over three rows and about 40 um, and the tree and
+# repair buffers come after them.
+set spare_mix {
+  sg13g2_inv_2 4
+  sg13g2_buf_2 2
+  sg13g2_nand2_1 3
+  sg13g2_nor2_1 3
+  sg13g2_a21o_1 2
+  sg13g2_a22oi_1 1
+  sg13g2_mux2_1 2
+  sg13g2_xor2_1 1
+  sg13g2_dfrbp_1 3
+}
+set spare_high_pins {RESET_B}
+set spare_reach 400.0
+set spare_pitch 300.0
+set spare_group_width 40.0
+set spare_free_share 0.05
+set spare_tie_fanout 8
+
 # Reset trees: a tree for each net with 16 or more reset pins behind buffers,
 # under the kit's fanout limit of 8. Loads are estimated in pF per um of wire
 # and per pin, and each buffer is the smallest whose load limit covers its own.
