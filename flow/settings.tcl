@@ -102,6 +102,7 @@ set spare_pitch 300.0
 set spare_group_width 40.0
 set spare_free_share 0.05
 set spare_tie_fanout 8
+set spare_groups 75
 
 # Reset trees: a tree for each net with 16 or more reset pins behind buffers,
 # under the kit's fanout limit of 8. Loads are estimated in pF per um of wire

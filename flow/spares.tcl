@@ -228,6 +228,7 @@ if {$stranded} {
 set group 0
 set spare_cells {}
 set groups_by_unit [dict create]
+set group_boxes {}
 foreach anchor $anchors {
   lassign $anchor anchor_x anchor_y bin
   set start_x [expr {$anchor_x - $bin_width / 2}]
@@ -301,6 +302,15 @@ foreach anchor $anchors {
     lappend spare_cells $inst
   }
 
+  set group_box [[lindex $members 0] getBBox]
+  set group_box [list [$group_box xMin] [$group_box yMin] [$group_box xMax] [$group_box yMax]]
+  foreach inst $members {
+    set box [$inst getBBox]
+    set group_box [list [expr {min([lindex $group_box 0], [$box xMin])}] [expr {min([lindex $group_box 1], [$box yMin])}] \
+      [expr {max([lindex $group_box 2], [$box xMax])}] [expr {max([lindex $group_box 3], [$box yMax])}]]
+  }
+  lappend group_boxes $group_box
+
   # Name the unit that holds most cells of the anchor's tile
   set counts [dict create top 0]
   set tile [tile_of $anchor_x $anchor_y]
@@ -320,3 +330,48 @@ puts "spares: $group groups of [expr {[llength $spare_mix] / 2}] kinds, [llength
 foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $groups_by_unit] {
   puts "spares: $count groups among $unit"
 }
+
+# Cut the SRAM channel blockages around the groups in them, since a fixed cell must not lie
+# under a blockage. Global placement, which the blockages steer, is over.
+set cut 0
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density == 0} {
+    continue
+  }
+  set box [$blockage getBBox]
+  set pieces [list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  foreach group_box $group_boxes {
+    lassign $group_box low_x low_y high_x high_y
+    set remaining {}
+    foreach piece $pieces {
+      lassign $piece x1 y1 x2 y2
+      if {$low_x >= $x2 || $high_x <= $x1 || $low_y >= $y2 || $high_y <= $y1} {
+        lappend remaining $piece
+        continue
+      }
+      if {$low_x > $x1} {
+        lappend remaining [list $x1 $y1 $low_x $y2]
+      }
+      if {$high_x < $x2} {
+        lappend remaining [list $high_x $y1 $x2 $y2]
+      }
+      if {$low_y > $y1} {
+        lappend remaining [list [expr {max($x1, $low_x)}] $y1 [expr {min($x2, $high_x)}] $low_y]
+      }
+      if {$high_y < $y2} {
+        lappend remaining [list [expr {max($x1, $low_x)}] $high_y [expr {min($x2, $high_x)}] $y2]
+      }
+    }
+    set pieces $remaining
+  }
+  if {[llength $pieces] == 1} {
+    continue
+  }
+  odb::dbBlockage_destroy $blockage
+  foreach piece $pieces {
+    [odb::dbBlockage_create $block {*}$piece] setMaxDensity $density
+  }
+  incr cut
+}
+puts "spares: $cut channel blockages cut around their groups"
