@@ -73,13 +73,17 @@ early: $(OUT_DIR)/place_global.def
 # Continuous integration
 # Every step runs, so one report shows all failures. The function checks run beside the flow and the
 # steps that follow it, which need its placed design.
-CI_FLOW_STEPS := place_global check_floorplan check-floorplan-selftest equivalence early ci_scan_shift ci_reset_xcheck gate_proof edge_proof
+CI_FLOW_STEPS := place_global check_floorplan check-floorplan-selftest ci_spares equivalence early ci_scan_shift ci_reset_xcheck \
+  gate_proof edge_proof
 CI_STEPS := function $(CI_FLOW_STEPS)
 CI_RESULTS ?= build/ci/results.txt
 CI_FUNCTION_LOG := build/ci/function.log
 
-# Scan flush and reset check on the netlist of global placement
-.PHONY: ci_scan_shift ci_reset_xcheck
+# Spare groups, scan flush and reset check on the layout and netlist of global placement
+.PHONY: ci_spares ci_scan_shift ci_reset_xcheck
+ci_spares:
+	$(MAKE) --no-print-directory spares spares-selftest SPARES_LAYOUT=$(OUT_DIR)/place_global.def SPARES_PLACED=
+
 ci_scan_shift:
 	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(OUT_DIR)/place_global.v
 
@@ -119,7 +123,7 @@ ci:
 # Full sign-off
 # The project's own scripts run after the sign-off command, and every failure is reported.
 PROJECT_CHECKS := check_floorplan utilization tx_spread clock_tree hold_buffers shift_ir scan_shift timed_scan_shift \
-  reset_xcheck signal_layers gate_proof edge_proof
+  reset_xcheck signal_layers gate_proof edge_proof spares
 
 # The whole run writes its figures to the run table of sign-off figures
 SIGNOFF_RECORD ?= --record

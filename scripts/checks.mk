@@ -40,7 +40,7 @@ IR_LAYOUT ?= $(FINAL_DEF)
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 XCHECK_NETLIST ?= $(FINAL_NETLIST)
 
-SCRIPT_CHECKS := utilization tx_spread clock_tree hold_buffers shift_ir scan_shift reset_xcheck signal_layers
+SCRIPT_CHECKS := utilization tx_spread clock_tree hold_buffers shift_ir scan_shift reset_xcheck signal_layers spares
 
 # Run a check, keep its log, and pass only on its line "WORD: pass"
 check_log = mkdir -p $(CHECK_DIR) && { $(3); } 2>&1 | tee $(CHECK_DIR)/$(1).log && grep -q '^$(2): pass' $(CHECK_DIR)/$(1).log
@@ -231,6 +231,29 @@ signal_layers-selftest: $(LAYERS_LAYOUT)
 	@echo "signal_layers-selftest: $< with one signal segment on TopMetal2"
 	python3 scripts/damage.py top-wire $< $(CHECK_DIR)/damaged_layers.def
 	$(call check_damaged,signal_layers-selftest,layers,$(call layers_run,$(CHECK_DIR)/damaged_layers.def))
+
+# Check the spare groups against the plan in the layout settings, and against global placement
+SPARES_LAYOUT ?= $(FINAL_DEF)
+SPARES_PLACED ?= $(OUT_DIR)/place_global.def
+SPARES_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+spares_run = python3 scripts/check_spares.py $(1) $(addprefix --lef ,$(SPARES_LEFS)) $(if $(2),--placed $(2))
+
+spares: $(SPARES_LAYOUT) $(SPARES_PLACED)
+	@echo "spares: $<"
+	$(call check_log,spares,spares,$(call spares_run,$<,$(SPARES_PLACED)))
+
+# Pass only if each damaged copy fails for its own fault
+spares-selftest: $(SPARES_LAYOUT) $(SPARES_PLACED)
+	@echo "spares-selftest: $< with a spare output connected, then without one group and one inverter"
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/damage.py spare-output $< $(CHECK_DIR)/damaged_spare_output.def
+	$(call check_damaged,spares-selftest-output,spares,$(call spares_run,$(CHECK_DIR)/damaged_spare_output.def,$(SPARES_PLACED)))
+	@grep -E '^spares: FAIL spare_[0-9]+_inv_[0-9]+/Y drives ' $(CHECK_DIR)/spares-selftest-output.log
+	python3 scripts/damage.py spare-group $< $(CHECK_DIR)/damaged_spare_group.def
+	$(call check_damaged,spares-selftest-group,spares,$(call spares_run,$(CHECK_DIR)/damaged_spare_group.def,$(SPARES_PLACED)))
+	@grep -E '^spares: FAIL group 1 is short of sg13g2_inv_2 3 of 4' $(CHECK_DIR)/spares-selftest-group.log
+	$(if $(SPARES_PLACED),@grep -E '^spares: FAIL [0-9]+ spare cells removed since global placement' $(CHECK_DIR)/spares-selftest-group.log)
+	@echo "spares-selftest: each damaged copy failed on its own fault, as it must"
 
 # Cells and flops by unit, for the specification
 .PHONY: cells_by_unit

@@ -143,9 +143,30 @@ def late_clock(text):
     return replace_count(pad_path, later, text)[0], "the group 1 scan clock made 12 ns late at its input pad"
 
 
+# Connect the output of the first spare inverter to the first signal net
+def spare_output(text):
+    inverter = re.search(r"^\s*- (spare_\d+_inv_\d+) ", text, re.M)
+    if inverter is None:
+        fail("no spare inverter")
+    net = re.compile(r"(\n    - (?!VDD |VSS )\S+ \( \S+ \S+ \))")
+    match = net.search(text, text.index("\nNETS "))
+    if match is None:
+        fail("no signal net")
+    damaged = text[:match.end()] + f" ( {inverter.group(1)} Y )" + text[match.end():]
+    return damaged, f"{inverter.group(1)}/Y connected to the first signal net"
+
+
+# Remove spare group 0, and one inverter of group 1
+def spare_group(text):
+    cells = re.compile(r"^\s*- (?:spare_0_\S+|spare_1_inv_0) [^;]*;\n", re.M)
+    text, count = replace_count(cells, "", text)
+    text = re.sub(r" \( (?:spare_0_\S+|spare_1_inv_0) \S+ \)", "", text)
+    return text, f"{count} cells of spare group 0 and one inverter of group 1 removed"
+
+
 KINDS = {"top-wire": top_wire, "rows": rows, "weak-pad": weak_pad, "mesh": mesh, "hold": hold, "clock": clock,
          "scan-enable": scan_enable, "no-reset": no_reset, "late-clock": late_clock,
-         "gate-enable": gate_enable}
+         "gate-enable": gate_enable, "spare-output": spare_output, "spare-group": spare_group}
 
 if len(sys.argv) != 4 or sys.argv[1] not in KINDS:
     sys.exit(f"usage: damage.py {{{','.join(KINDS)}}} SOURCE TARGET")
