@@ -623,6 +623,86 @@ The density of that window alone, with and without the cell, is not reported
 for this layout, so run the density deck on the die with the monitor in
 place.
 
+Spare cells
+-----------
+
+From release 3.0 the die carries 79 groups of spare cells, so that a later
+release can change the function in the metal layers alone. You will find them
+in the netlist, the DEF, the GDS and the parasitics as ordinary kit cells. The
+mix of a group, their places and the reach that sizes them are given in
+*Ruidoso-IWF specification*, section Spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Name
+     - Object
+   * - ``spare_<group>_<kind>_<n>``
+     - Spare gate or flop, for example ``spare_12_nand2_0`` or
+       ``spare_40_dfrbp_2``
+   * - ``spare_<group>_tielow_<n>``, ``spare_<group>_tiehigh_<n>``
+     - Tie cell of a group
+   * - ``spare_<group>_low_<n>``, ``spare_<group>_high_<n>``
+     - Tie net, at most eight spare inputs
+
+Every spare input is on a tie net, every output is open, and the flops have
+``CLK`` and ``D`` tied low and ``RESET_B`` tied high. In your own analysis the
+spares draw leakage only, start and end no timed path and need no timing
+exception. An unconnected spare flop is not a scan flop and is on no chain.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change that uses the spares (release 3.1 is the first) keeps every cell of
+release 3.0 where it is and redraws only Metal1 to Metal5 and Via1 to Via4.
+The front-end layers (Activ, GatPoly, Cont, nSD, pSD, NWell, PWell,
+ThickGateOx, SalBlock and nBuLay) and the grid on TopMetal1 and TopMetal2 stay
+as they are. No cell is added, removed, resized or moved, fillers included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Connection
+     - How it changes
+   * - Spare input
+     - Cut from its tie net in Metal1 and routed to the new signal
+   * - Spare output
+     - Routed to the loads that the change moves, whose old connections are
+       cut
+   * - Spare flop ``CLK``
+     - Cut from its tie net and routed to a leaf net of the clock tree of the
+       flop's own clock group, from a leaf buffer near the group that drives
+       registers of the same group and behind the same clock gate
+   * - Spare flop ``RESET_B``
+     - Cut from its tie net and routed to a leaf buffer of the reset tree of
+       the flop's reset domain near the group
+   * - Spare flop ``D``
+     - Routed to the new next-state logic. For a start value of 1, ``D``
+       comes through a spare inverter and the logic reads ``Q_N``
+
+A spare flop that a change uses is not scanned, because the kit's scan flops
+cannot be added in metal. The scan flush and the capture patterns do not cover
+it, and the change must say so. A change that loads a clock leaf or a reset
+leaf must pass the clock tree and reset tree checks again, because the leaf's
+delay grows with its load.
+
+Two comparisons with release 3.0 prove that a change is metal-only:
+
+- The GDS of the change and release 3.0's GDS are compared by XOR on every
+  datatype of the front-end layers, fill included (Activ 1, GatPoly 5,
+  Cont 6, nSD 7, pSD 14, SalBlock 28, NWell 31, nBuLay 32, ThickGateOx 44,
+  PWell 46) and on TopMetal1 and TopMetal2. The XOR must be empty.
+- The DEF components are compared instance by instance: the same names,
+  cells, locations, orientations and placement status. Only nets and wires
+  may differ.
+
+The spares check, as written for release 3.0, fails on a spare whose pins are
+no longer tied and open. A change must list the spares that it uses and hold
+the remaining spares to the same rules. Neither the list nor the two
+comparisons exist in the repository yet.
+
 Hand-off views
 --------------
 

@@ -1376,6 +1376,186 @@ core pad pairs feed. Metal1 rails carry it to the cells. Over each SRAM, 3 µm
 Metal5 straps at a 30 µm pitch reach the macro's Metal4 supply pins, since the
 macros block Metal1 to Metal4.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 3.0 is the base layer for the releases that follow it, and it carries
+groups of spare cells so that the next change (release 3.1) can be made in
+Metal1 to Metal5 alone. Each group is a fixed cluster of unconnected gates and
+flops with its own tie cells. A change cuts a net, takes it through the spares
+of the nearest group and back, and leaves every cell where it is. How such a
+change is drawn and checked is described in *Ruidoso-IWF integration notes*,
+section Metal-only changes.
+
+The mix of a group follows the changes that this design has needed or is
+likely to need. Release 1.1's ECO took an OR into a counter event, which a
+NOR and an inverter or an AND-OR gate make. The receive engine fix changes the
+start value of a flop, which needs a flop that comes out of reset at 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_2``
+     - 4
+     - Inversion, an OR from a NOR, a flop that starts at 1
+   * - ``sg13g2_buf_2``
+     - 2
+     - Repeater on a changed net, or a hold delay
+   * - ``sg13g2_nand2_1``
+     - 3
+     - AND and OR terms
+   * - ``sg13g2_nor2_1``
+     - 3
+     - OR into a counter event or an enable
+   * - ``sg13g2_a21o_1``
+     - 2
+     - AND-OR, a qualified term added to an enable
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - Two-way select, inverted
+   * - ``sg13g2_mux2_1``
+     - 2
+     - Select, a changed load value
+   * - ``sg13g2_xor2_1``
+     - 1
+     - Compare, or an inversion under control
+   * - ``sg13g2_dfrbp_1``
+     - 3
+     - Register with asynchronous reset
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 6, 1
+     - Ties of the 42 inputs held low and the 3 ``RESET_B`` pins held high
+
+One group holds 21 spares of 335.7 µm² and 386.5 µm² with its ties. Each tie
+cell drives at most 8 pins, the kit's default fanout limit. The kit's only
+flop with a set input, ``sg13g2_sdfbbp_1``, is a scan flop, and an unconnected
+one would count as a scan flop left off the chains. A flop that starts at 1 is
+therefore made from ``sg13g2_dfrbp_1``: an inverter feeds ``D`` and the logic
+takes ``Q_N``, which is 1 while ``RESET_B`` is asserted.
+
+Reach
+^^^^^
+
+The reach is the distance from any logic cell within which a spare of every
+kind must lie. It follows from the delay that a detour through a spare adds
+and the slack that a path can give up.
+
+A change through a spare at Manhattan distance *d* adds a wire of length *d*
+from the old driver to the spare, the spare itself, and a wire of length *d*
+back to the load. At the slow corner sign-off times the kit's extraction with
+12% more capacitance. Metal2 then has 2.54 Ω and 0.189 fF per µm, and Metal3
+has 1.54 Ω and 0.205 fF per µm, so a mix of the two gives *r* = 2.04 Ω/µm
+and *c* = 0.197 fF/µm. The slow Liberty gives the small gates of the mix
+(``nand2_1``, ``nor2_1``, ``a21o_1``, ``mux2_1``) 4.2 to 9.2 kΩ of output
+resistance by edge, about *R* = 6 kΩ on average, and 0.07 to 0.18 ns of delay
+at a light load, taken as *t* = 0.2 ns. The added delay is::
+
+   Δ(d) = t + 2 R c d + r c d²
+        = 0.2 ns + 2.36 ps/µm × d + 0.0004 ps/µm² × d²
+
+Release 2.0's routed layout at the slow corner, timed with the spread
+parasitics of sign-off (``scripts/slack_spread.tcl``), gives this spread of
+setup slack over its 68,599 endpoints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share of endpoints
+     - Slack below
+   * - 0.1%
+     - 1.04 ns
+   * - 1%
+     - 1.50 ns
+   * - 5%
+     - 2.27 ns
+   * - 50%
+     - 5.11 ns
+
+A change may spend the slack of the first percentile, 1.5 ns, less the
+0.3 ns by which sign-off reads the longest paths slower than the flow. The
+budget of 1.2 ns gives Δ(400 µm) = 0.2 + 0.94 + 0.06 = 1.21 ns, so the reach
+is 400 µm. A change at the full reach keeps 99% of endpoints met, and one
+with a nearer spare keeps more.
+
+Groups and their places
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The groups are placed at global placement, after the scan chains are
+stitched (``flow/spares.tcl``), so the netlist of global placement already
+holds them. The core is cut into tiles of 300 µm, and every tile that holds
+logic gets one group, in the free bin nearest to the centre of its logic. A
+bin is 40 µm wide and ten rows high, and it is free when its rows have room
+for the group and three of them hold no fixed cell. The tile pitch lies
+100 µm inside the reach because a group spreads over three rows and 40 µm,
+and because the clock tree and the repairs add buffers after it. Any logic
+cell that is then more than 300 µm from a group gets a group of its own in
+the nearest free bin.
+
+The keep-out and the gaps between the SRAM columns hold no group. The SRAM
+pin channels do, because the read-data flops in them are more than 600 µm
+from any bin outside the block. The channel blockages are cut around those
+groups once global placement is done.
+
+Release 3.0 has 79 groups, 70 by tile and 9 more, which the data flow spreads
+as follows. The unit named is the one with the most named cells in the
+group's tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Region
+     - Groups
+     - Units served
+   * - Engine bands along the north, west and south edges
+     - 29
+     - Receive engines (20 groups), transmit engines, resequencer front end
+   * - South band
+     - 13
+     - Resequencer
+   * - East column
+     - 15
+     - Resequencer release, staging, configuration registers, RMII MAC and
+       egress
+   * - SRAM block channels
+     - 12
+     - Pool writer and reader, link queues, fragmenter, descriptors
+   * - West of the SRAM block
+     - 5
+     - Configuration registers, counters, pool writer
+   * - North band
+     - 5
+     - Receive engines
+
+The flow must place at least 75 groups. At the global placement of release
+3.0 the groups hold 1,659 spares of 26,517 µm² and 553 tie cells of
+4,013 µm², 1.56% of the standard-cell area there and 1.45% of the routed
+layout's. The utilization at global placement rises from 52.19% to 52.69%.
+
+Every group and tie cell is fixed (FIXED in the DEF), and the gates, the tie
+cells and the tie nets carry dont_touch, so that no repair resizes,
+buffers or removes them. The spare flops carry no dont_touch, because the
+clock tree builder stops on a flop that has one. They sit on no clock,
+reset or scan net, so no step of the flow times or changes them. Filler
+insertion fills around the fixed cells, and global connection puts them on
+``VDD`` and ``VSS`` like any cell, so they appear in LVS and in the extracted
+parasitics.
+
+Why spares carry no function
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A spare has every input on a tie cell and no output connected, so it drives
+nothing that the design reads. Equivalence checking finds no output that
+depends on it, and the scan flush, the reset check and timing see no path
+through it. Power and IR analysis see it only as a leakage cell with no load
+and no toggling, and LVS sees it as a cell with tied inputs. The spares check
+(``make spares``) holds the layout to these rules and to the count, mix and
+reach above.
+
 Timing plan
 -----------
 
