@@ -241,6 +241,39 @@ uncommitted working tree that the run synthesized, on 2026-12-20.
      - 0
      - 3,297,127
      - Release 2.0
+   * - ``3.0-spares-1``
+     - ``5f77357`` and spare scripts
+     - not recorded
+     - GDS, spares check fails, 1,008 cells beyond the reach
+     - +0.321 flow final
+     - not recorded
+     - +0.099 flow final
+     - not recorded
+     - 0
+     - 3,331,046
+     - Spare cells for release 3.0
+   * - ``3.0-spares-2``
+     - ``5f77357`` and spare scripts
+     - not recorded
+     - placement, failed on fixed spares under the channel blockages
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Spare cells for release 3.0
+   * - ``3.0-spares-3``
+     - ``5f77357`` and spare scripts
+     - 95,040 placed cells
+     - GDS, spares, floorplan, equivalence, scan and reset checks pass, no sign-off run
+     - +0.085 flow final
+     - 0
+     - +0.099 flow final
+     - 592
+     - 0
+     - 3,329,496
+     - Spare cells for release 3.0
 
 The release run's build folder was not kept, so two figures of ``release-2.0`` come from a
 rebuild of ``e0eaf49`` from an empty build folder with ``make final THREADS=8``: the global

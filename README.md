@@ -198,13 +198,14 @@ pictures) and, for `make model` only, rumur. Paths come from `PDK_ROOT` (the IHP
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: installs what CI uses and runs `make ci` |
-| `make ci` | Sign-off's lock, design, bench, coverage and mutants checks, beside the flow to global placement, the floorplan check and its self-test, equivalence, early sign-off, the scan flush, the reset check, and the engine clock request proof |
+| `make ci` | Sign-off's lock, design, bench, coverage and mutants checks, beside the flow to global placement, the floorplan check and its self-test, the spare cell check and its self-test, equivalence, early sign-off, the scan flush, the reset check, and the engine clock request proof |
 | `make place` | Synthesis, floorplan, global placement with scan stitching, reset trees, placement |
 | `make final` | Clock trees, routing, the routed ECO, fill, seal ring and GDS, from the placement |
 | `make signoff` | The whole sign-off run, which writes its figures to `runs/signoff.csv`, and every project check on the final layout |
 | `make release` | The same run with the release bars, on which an open item fails |
 | `make handoff check_handoff` | The hand-off package from the final layout and sign-off reports, and the check of each view |
 | `make script-checks scripts-selftest` | The project's own checks and their self-tests |
+| `make spares spares-selftest` | The spare cell groups of the final layout against the plan, and the check's self-test |
 | `make model` | The two resequencer protocol models (outside CI) |
 | `make docs` | The documents as HTML |
 
