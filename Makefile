@@ -51,6 +51,7 @@ include scripts/checks.mk
 include scripts/timing_sim.mk
 include formal/gate_proof.mk
 include formal/edge_proof.mk
+include formal/mutants.mk
 include tools/engine_equivalence.mk
 
 # Hand-off package and its checks

@@ -1,0 +1,70 @@
+# Mutant miters
+
+# Survivors proved equal to the design, and the observable mutant of the same register that the
+# proof must reject
+MUTANT_PROOFS := 4-written
+MUTANT_OBSERVABLE := 4-allocate
+
+# Survivors that differ at their module's outputs, each owed a test
+# Survivor 4 differs only in desc_wdata[0] while desc_request is low or that bit is masked, which
+# the descriptor memory never takes; 4-written is its proof with that word compared as written.
+MUTANT_TRACES := 4 9
+
+MUTANT_SECONDS ?= 1200
+
+.PHONY: mutant_proof mutant_proof-selftest mutant_trace mutant_trace-selftest
+
+mutant_proof:
+	@echo "mutant_proof: $(MUTANT_PROOFS)"
+	@mkdir -p $(CHECK_DIR)
+	@set +e; status=0; \
+	for name in $(MUTANT_PROOFS); do \
+	    formal/mutant_miter.sh $$name $(MUTANT_SECONDS) 2>&1 | tee $(CHECK_DIR)/mutant_proof_$$name.log; \
+	    if [[ $${PIPESTATUS[0]} -eq 0 ]]; then \
+	        echo "mutant_proof: $$name proved equal"; \
+	    else \
+	        echo "mutant_proof: FAIL $$name not proved equal"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+mutant_proof-selftest:
+	@echo "mutant_proof-selftest: $(MUTANT_OBSERVABLE) must give a counterexample"
+	@mkdir -p $(CHECK_DIR)
+	@set +e; status=0; \
+	for name in $(MUTANT_OBSERVABLE); do \
+	    formal/mutant_miter.sh $$name $(MUTANT_SECONDS) > $(CHECK_DIR)/mutant_proof-selftest_$$name.log 2>&1; \
+	    result=$$?; \
+	    grep '^miter:' $(CHECK_DIR)/mutant_proof-selftest_$$name.log; \
+	    if [[ $$result -eq 1 ]]; then \
+	        echo "mutant_proof-selftest: $$name gave a counterexample, as it must"; \
+	    else \
+	        echo "mutant_proof-selftest: FAIL $$name gave no counterexample (exit $$result)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+mutant_trace:
+	@echo "mutant_trace: $(MUTANT_TRACES)"
+	@mkdir -p $(CHECK_DIR)
+	@set +e; status=0; \
+	for name in $(MUTANT_TRACES); do \
+	    formal/mutant_miter.sh $$name $(MUTANT_SECONDS) 2>&1 | tee $(CHECK_DIR)/mutant_trace_$$name.log; \
+	    result=$${PIPESTATUS[0]}; \
+	    if [[ $$result -eq 1 ]]; then \
+	        echo "mutant_trace: $$name differs at its outputs, trace in build/formal/mutant_$$name"; \
+	    else \
+	        echo "mutant_trace: FAIL $$name gave no counterexample (exit $$result)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# Run the trace target on a proved survivor, which must fail it
+mutant_trace-selftest:
+	@echo "mutant_trace-selftest: $(MUTANT_PROOFS) must give no trace"
+	@mkdir -p $(CHECK_DIR)
+	@if $(MAKE) --no-print-directory mutant_trace MUTANT_TRACES="$(MUTANT_PROOFS)" > $(CHECK_DIR)/mutant_trace-selftest.log 2>&1; then \
+	    echo "mutant_trace-selftest: FAIL the trace target passed on $(MUTANT_PROOFS)"; exit 1; \
+	fi; \
+	grep '^mutant_trace: FAIL' $(CHECK_DIR)/mutant_trace-selftest.log; \
+	echo "mutant_trace-selftest: the trace target failed on $(MUTANT_PROOFS), as it must"
