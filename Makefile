@@ -75,7 +75,7 @@ early: $(OUT_DIR)/place_global.def
 # Every step runs, so one report shows all failures. The function checks run beside the flow and the
 # steps that follow it, which need its placed design.
 CI_FLOW_STEPS := place_global check_floorplan check-floorplan-selftest ci_spares equivalence early ci_scan_shift ci_reset_xcheck \
-  gate_proof edge_proof
+  gate_proof edge_proof mutant_proof
 CI_STEPS := function $(CI_FLOW_STEPS)
 CI_RESULTS ?= build/ci/results.txt
 CI_FUNCTION_LOG := build/ci/function.log
@@ -124,7 +124,7 @@ ci:
 # Full sign-off
 # The project's own scripts run after the sign-off command, and every failure is reported.
 PROJECT_CHECKS := check_floorplan utilization tx_spread clock_tree hold_buffers shift_ir scan_shift timed_scan_shift \
-  reset_xcheck signal_layers gate_proof edge_proof spares
+  reset_xcheck signal_layers gate_proof edge_proof spares mutant_proof
 
 # The whole run writes its figures to the run table of sign-off figures
 SIGNOFF_RECORD ?= --record

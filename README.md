@@ -181,8 +181,12 @@ open:
 
 - The kit's extra DRC decks are left out of the runs, as a release of this size leaves them out.
 - Release 1.1's mutants add survivor 4 (the pool writer's `new_block[0]` stuck at 0 in its `LOAD`
-  branch). The value is never read, so no test can catch it, but sign-off did not prove it
-  equivalent (run record *ECO 1 and release 1.1*).
+  branch). It changes only bits of `desc_wdata` that the descriptor memory never takes, and
+  `make mutant_proof` proves it equal with that word compared as the memory takes it, but
+  sign-off compares every output in every cycle and keeps it as a survivor. Survivor 9 (the link
+  queues' `eligible_after[3]` stuck at 0) changes the order in which links are served, and
+  `make mutant_trace` shows it at the link queues' outputs. It is owed a test (run record
+  *Mutant survivors 4 and 9*).
 - `make ci` misses its 20-minute aim. `.ci/run` on a clean clone of commit `3179ecf`, with an
   empty home folder, passed all ten steps in 1,319 s on 15 cores (four threads for the flow and
   eleven jobs for the function checks beside it); the mutants check took 1,312 s of it, and
@@ -198,7 +202,7 @@ pictures) and, for `make model` only, rumur. Paths come from `PDK_ROOT` (the IHP
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: installs what CI uses and runs `make ci` |
-| `make ci` | Sign-off's lock, design, bench, coverage and mutants checks, beside the flow to global placement, the floorplan check and its self-test, the spare cell check and its self-test, equivalence, early sign-off, the scan flush, the reset check, and the engine clock request proof |
+| `make ci` | Sign-off's lock, design, bench, coverage and mutants checks, beside the flow to global placement, the floorplan check and its self-test, the spare cell check and its self-test, equivalence, early sign-off, the scan flush, the reset check, the engine clock request proof, the line edge proof and the mutant proof |
 | `make place` | Synthesis, floorplan, global placement with scan stitching, reset trees, placement |
 | `make final` | Clock trees, routing, the routed ECO, fill, seal ring and GDS, from the placement |
 | `make signoff` | The whole sign-off run, which writes its figures to `runs/signoff.csv`, and every project check on the final layout |
@@ -206,6 +210,7 @@ pictures) and, for `make model` only, rumur. Paths come from `PDK_ROOT` (the IHP
 | `make handoff check_handoff` | The hand-off package from the final layout and sign-off reports, and the check of each view |
 | `make script-checks scripts-selftest` | The project's own checks and their self-tests |
 | `make spares spares-selftest` | The spare cell groups of the final layout against the plan, and the check's self-test |
+| `make mutant_proof mutant_trace` | The miter proof of survivor 4 and the counterexample of survivor 9, each with a self-test (`-selftest`) |
 | `make model` | The two resequencer protocol models (outside CI) |
 | `make docs` | The documents as HTML |
 
@@ -225,5 +230,5 @@ by default; CI gives it the cores that the flow leaves).
 | `signoff/` | Sign-off configuration, the locked limits and the open items (`signoff/pending`) |
 | `doc/` | Specification, interface, integration notes, pinout, models and the review table |
 | `runs/` | Run table and records of the runs that decided something |
-| `formal/` | The proof that each line engine's registers change only on its clock requests |
+| `formal/` | The proof that each line engine's registers change only on its clock requests, and the mutant miters |
 | `tools/` | What names the tools: synthesis script, make includes, versions |
