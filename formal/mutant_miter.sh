@@ -5,7 +5,7 @@
 set -uo pipefail
 
 if [[ $# -lt 1 ]]; then
-    echo "usage: mutant_miter.sh NAME [SECONDS]" >&2
+    echo "usage: mutant_miter.sh NAME [SECONDS, or 0 to build the miters alone]" >&2
     exit 2
 fi
 name=$1
@@ -43,6 +43,11 @@ if ! yosys -q -l "$work/miter.log" -p "
     write_rtlil $work/outputs.il"; then
     echo "miter: FAIL $name, miter build failed, see $work/miter.log"
     exit 2
+fi
+
+if [[ $limit -eq 0 ]]; then
+    echo "miter: $name, miters built in $work"
+    exit 0
 fi
 
 # Run PDR on one miter from the reset state, which is all zeros in these modules

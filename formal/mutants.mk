@@ -12,7 +12,7 @@ MUTANT_TRACES := 4 9
 
 MUTANT_SECONDS ?= 1200
 
-.PHONY: mutant_proof mutant_proof-selftest mutant_trace mutant_trace-selftest mutant_scenario
+.PHONY: mutant_proof mutant_proof-selftest mutant_trace mutant_trace-selftest mutant_scenario mutant_scenario-selftest
 
 mutant_proof:
 	@echo "mutant_proof: $(MUTANT_PROOFS)"
@@ -70,18 +70,29 @@ mutant_trace-selftest:
 	echo "mutant_trace-selftest: the trace target failed on $(MUTANT_PROOFS), as it must"
 
 # Replay survivor 9 on the inputs of the run record's case
-MUTANT_SCENARIO_DIR := build/formal/mutant_9
+MUTANT_SCENARIO ?= 9
+MUTANT_SCENARIO_DIR = build/formal/mutant_$(MUTANT_SCENARIO)
 
 mutant_scenario:
-	@echo "mutant_scenario: survivor 9, links 3 and 5 asking in the same cycle"
-	@test -f $(MUTANT_SCENARIO_DIR)/outputs.il || $(MAKE) --no-print-directory mutant_trace MUTANT_TRACES=9
+	@echo "mutant_scenario: mutant $(MUTANT_SCENARIO), links 3 and 5 asking in the same cycle"
+	formal/mutant_miter.sh $(MUTANT_SCENARIO) 0
 	yosys -q -l $(MUTANT_SCENARIO_DIR)/scenario.log -p "read_rtlil $(MUTANT_SCENARIO_DIR)/outputs.il; \
 	    read_verilog -sv formal/link_queues_scenario.sv; hierarchy -top link_queues_scenario; proc; \
-	    setundef -init -zero; setundef -undriven -zero; flatten; async2sync; \
+	    flatten; setundef -init -zero; setundef -undriven -zero; async2sync; \
 	    sim -clock clk -n 12 -zinit -vcd $(MUTANT_SCENARIO_DIR)/scenario.vcd"
 	python3 formal/miter_trace.py $(MUTANT_SCENARIO_DIR)/scenario.vcd \
-	    --lanes link_enable=1 word_request=1 word_valid=1 frame_ready=1 queued_words=7 | grep -v rdata | tee $(MUTANT_SCENARIO_DIR)/scenario.txt
+	    --lanes link_enable=1 word_request=1 word_valid=1 frame_ready=1 queued_words=7 | tee $(MUTANT_SCENARIO_DIR)/scenario.txt || true
 	@grep -q '^step 6:   differs: frame_ready design {5} mutant {3}' $(MUTANT_SCENARIO_DIR)/scenario.txt && \
 	  grep -q '^step 8:   differs: word_valid design {3} mutant {5}' $(MUTANT_SCENARIO_DIR)/scenario.txt && \
-	  echo "mutant_scenario: pass, the mutant serves link 5 first" || \
-	  { echo "mutant_scenario: FAIL the case does not show survivor 9"; exit 1; }
+	  echo "mutant_scenario: pass, mutant $(MUTANT_SCENARIO) serves link 5 first" || \
+	  { echo "mutant_scenario: FAIL the case does not show mutant $(MUTANT_SCENARIO)"; exit 1; }
+
+# Replay the case on a rewrite that keeps the function, which must fail it
+mutant_scenario-selftest:
+	@echo "mutant_scenario-selftest: 9-same must not show the case"
+	@mkdir -p $(CHECK_DIR)
+	@if $(MAKE) --no-print-directory mutant_scenario MUTANT_SCENARIO=9-same > $(CHECK_DIR)/mutant_scenario-selftest.log 2>&1; then \
+	    echo "mutant_scenario-selftest: FAIL the case passed on 9-same"; exit 1; \
+	fi; \
+	grep '^mutant_scenario: FAIL' $(CHECK_DIR)/mutant_scenario-selftest.log; \
+	echo "mutant_scenario-selftest: the case failed on 9-same, as it must"

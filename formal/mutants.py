@@ -32,6 +32,13 @@ MUTANTS = {
     },
 }
 
+# Survivor 9's test case must show nothing on a rewrite of the same line that keeps its function
+MUTANTS["9-same"] = dict(
+    MUTANTS["9"],
+    change="eligible_after[link] with its comparison turned round",
+    replace="      eligible_after[link] = eligible[link] && rotate_start <= 4'(link);\n",
+)
+
 # Survivor 4 with the descriptor word compared as the descriptor memory takes it
 MUTANTS["4-written"] = dict(MUTANTS["4"], care={"desc_wdata": "desc_request ? desc_mask : 32'd0"})
 
