@@ -50,6 +50,11 @@ Results
      - every output and memory pin
      - differs at ``queued_words`` in step 10
      - 4 s and 8 s
+   * - ``9-same``
+     - line 128 with its comparison turned round, which keeps its function
+     - every output and memory pin
+     - proved equal
+     - 59 s
 
 ``mutant_proof`` passes on ``4-written``, and its self-test passes because ``4-allocate`` gives a
 counterexample under the same comparison. ``mutant_trace`` passes on ``4`` and ``9``, and its
@@ -83,7 +88,8 @@ Survivor 9
 Survivor 9 changes the order in which the link queues serve waiting links, so it can be seen.
 Link 3 is skipped whenever another link is eligible above it, or below the rotation start, in the
 same cycle. A plain case, with every link enabled and no link reset, is below. ``make
-mutant_scenario`` replays it on the miter and checks cycles 6 and 8.
+mutant_scenario`` replays it on the miter and checks cycles 6 and 8. Its self-test replays it on a
+rewrite of line 128 that keeps its function (``9-same``), where no output differs.
 
 .. list-table::
    :header-rows: 1
