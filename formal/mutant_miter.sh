@@ -1,16 +1,18 @@
 #!/usr/bin/env bash
 # Mutant miter of one module
-# Exit status: 0 proved equal, 1 counterexample at the outputs, 2 no answer.
 
 set -uo pipefail
 
 if [[ $# -lt 1 ]]; then
     echo "usage: mutant_miter.sh NAME [SECONDS, or 0 to build the miters alone]" >&2
+    echo "exit: 0 proved equal, 1 counterexample at the outputs, 2 no answer" >&2
     exit 2
 fi
 name=$1
 limit=${2:-1200}
 work=build/formal/mutant_$name
+
+# Keep the temporary folder short, because abc can hang under a long one
 export TMPDIR=/tmp
 
 # Write the mutant copy and the wrappers

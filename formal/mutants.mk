@@ -7,7 +7,7 @@ MUTANT_OBSERVABLE := 4-allocate
 
 # Survivors that differ at their module's outputs, each owed a test
 # Survivor 4 differs only in desc_wdata[0] while desc_request is low or that bit is masked, which
-# the descriptor memory never takes; 4-written is its proof with that word compared as written.
+# the descriptor memory never takes. 4-written proves it with that word compared as written.
 MUTANT_TRACES := 4 9
 
 MUTANT_SECONDS ?= 1200
