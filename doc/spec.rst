@@ -734,8 +734,8 @@ Link disabled or reset in mid-frame
    and its grant. When the enable rises again, the engine ignores the line
    for two cycles and then hunts for a flag, so a frame is received only
    from the first flag after the enable. The two cycles are the depth of the
-   line synchronizer, so the first bit comes from a line clock edge sampled
-   after the enable. A transmit engine that gets a link reset
+   line synchronizer, so the first bit comes from a line clock edge whose
+   high sample is taken after the enable. A transmit engine that gets a link reset
    ends the frame in progress with an abort and goes on with flags. One that
    loses its enable holds its pin at 1, which the far end also takes as an
    abort. Either way the link's queue is emptied.
@@ -863,7 +863,7 @@ off before the receive synchronizers, and the reset synchronizers pass
    * - 1
      - 10 ns
      - 3, 4
-     - 2,906, 2,906
+     - 2,890, 2,890
      - Receive engines, pool writer and pool banks, free list, descriptor
        arbiter, reassembly, egress queue, egress, counters, core end of the
        transmit FIFO
@@ -880,7 +880,7 @@ off before the receive synchronizers, and the reset synchronizers pass
      - RMII domain
 
 The resequencer, with 6,772 scan flops, has group 0 and its three chains to
-itself, which keeps every core chain between 2,256 and 2,906 flops. The
+itself, which keeps every core chain between 2,256 and 2,890 flops. The
 lengths are those of the placed netlist of the layout. The longest chain
 takes 116 µs to load at 25 MHz.
 
@@ -1169,29 +1169,41 @@ Line sampling after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A receive engine takes its first bit after a reset at a high sample of the
-line clock that follows a low sample taken after the release. The clock bit
-of the line synchronizer and the edge flop reset to 1 for this. With both at
-0, as in release 2.0, a line clock that was high at the release reached the
-edge detector as a rising edge two cycles later, and the engine took a bit
-that the line did not send. Resetting the edge flop to 1 alone is not enough,
-because the synchronizer still passes its two low reset values after the
-release.
+line clock that follows a low sample taken after the release. Both flops of
+the clock bit in the line synchronizer (``sync_2ff``, which now takes a reset
+value as a parameter) and the edge flop reset to 1 for this, and the data bit
+still resets to 0. Synthesis builds these three flops as scan flops with an
+asynchronous reset and inverted storage, so the chains and the synchronizer's
+structure are unchanged. With all three at 0, as in release 2.0, a line clock
+that was high at the release reached the edge detector as a rising edge two
+cycles later, and the engine took a bit that the line did not send.
+Resetting the edge flop to 1 alone is not enough, because the synchronizer
+still passes its two low reset values after the release.
 
 Of the resets that reach an engine, only the datapath reset could give that
-bit, because it keeps the link enabled and the settle stages open together
-with the synchronizer output. A chip reset clears every link enable, and an
-enable that rises later passes the two settle stages, which take as long as
-the synchronizer. A link reset reaches neither the synchronizer nor the settle
-stages.
+bit, because it keeps the link enabled, so the settle stages open in the
+same cycle as the synchronizer passes its first real sample. A chip reset
+clears every link enable, and the first register write that enables a link
+again arrives over RMII microseconds later, long after the synchronizer holds
+real samples. A link reset, and a link disabled and enabled again, reach
+neither the synchronizer nor the edge flop, which keep sampling the line.
 
-A formal check proves the rule on the engine clocked in every cycle from
-reset, with ``rst_n``, the enable, the link reset and the line free. A bit is
-taken exactly two cycles after each real edge of the line clock on an enabled
-link, and at no other time. A real edge is a low and then a high sample of
-``rx_clk``, both taken since the last reset. The settle stages hold without a
-clock request, as the Equivalence section states, so the rule also holds
-behind the gate. The same check fails on release 2.0's engine after a release
-with the line clock high.
+After any reset no bit is taken twice. A real edge whose low sample falls
+before the release is not taken, which costs at most one bit while the engine
+hunts for a flag.
+
+A formal check (``make edge_proof``, in CI and among the project checks)
+proves the rule on the engine clocked in every cycle from reset, with
+``rst_n``, the enable, the link reset and the line free. A bit is taken
+exactly two cycles after each real edge of the line clock while the second
+settle stage is set, and at no other time. A real edge is a low and then a
+high sample of ``rx_clk``, both taken since the last reset. The settle stages
+hold without a clock request, as the Equivalence section states, so the rule
+also holds behind the gate. The same check fails on release 2.0's engine after
+a release with the line clock high, and on a copy with only the edge flop
+reset to 1. The testbench releases each reset in mid-traffic with the line
+clock held high (``+test=resets`` and ``+test=domains``), and release 2.0's
+RTL fails ``+test=domains`` there.
 
 Floorplan
 ---------
