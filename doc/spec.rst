@@ -1493,6 +1493,16 @@ budget of 1.2 ns gives Δ(400 µm) = 0.2 + 0.94 + 0.06 = 1.21 ns, so the reach
 is 400 µm. A change at the full reach keeps 99% of endpoints met, and one
 with a nearer spare keeps more.
 
+The figures above take the average output resistance. On the slower edge
+(9.2 kΩ) a detour of 400 µm adds 0.2 + 1.45 + 0.06 = 1.71 ns, which the
+fifth percentile's 2.27 ns less 0.3 ns still covers, so at the slower edge the
+full reach serves 95% of endpoints, and a detour of 300 µm (the tile pitch)
+adds 1.32 ns. An endpoint among the slowest 5% needs a nearer spare or a gate
+taken out elsewhere on its path. The resequencer's release loop and the
+counters' selection path have under 0.5 ns of slack, so a change there fits
+only within about 100 µm, or needs a new base layer. No trial change has been
+timed in sign-off.
+
 Groups and their places
 ^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -1512,41 +1522,36 @@ pin channels do, because the read-data flops in them are more than 600 µm
 from any bin outside the block. The channel blockages are cut around those
 groups once global placement is done.
 
-Release 3.0 has 79 groups, 70 by tile and 9 more, which the data flow spreads
-as follows. The unit named is the one with the most named cells in the
-group's tile.
+Release 3.0 has 78 groups, 71 by tile and 7 more for 210 cells beyond the
+pitch. The table names, for each group, the unit with the most named cells in
+its tile, as the flow reports it at global placement.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 10 60
+   :widths: 60 40
 
-   * - Region
+   * - Unit
      - Groups
-     - Units served
-   * - Engine bands along the north, west and south edges
-     - 29
-     - Receive engines (20 groups), transmit engines, resequencer front end
-   * - South band
-     - 13
-     - Resequencer
-   * - East column
-     - 15
-     - Resequencer release, staging, configuration registers, RMII MAC and
-       egress
-   * - SRAM block channels
-     - 12
-     - Pool writer and reader, link queues, fragmenter, descriptors
-   * - West of the SRAM block
-     - 5
-     - Configuration registers, counters, pool writer
-   * - North band
-     - 5
-     - Receive engines
+   * - Receive engines (``g_rx``)
+     - 27
+   * - Resequencer
+     - 20
+   * - Transmit engines (``g_tx``)
+     - 6
+   * - Link queues
+     - 4
+   * - Pool banks' read-data flops, counters, configuration registers
+     - 3 each
+   * - Staging, reassembly, fragmenter, classifier
+     - 2 each
+   * - Transmit FIFO, pool writer, descriptor arbiter, a clock gate's bank
+     - 1 each
 
-The flow must place at least 75 groups. At the global placement of release
-3.0 the groups hold 1,659 spares of 26,517 µm² and 553 tie cells of
-4,013 µm², 1.56% of the standard-cell area there and 1.45% of the routed
-layout's. The utilization at global placement rises from 52.19% to 52.69%.
+The flow must place at least 75 groups. On the routed layout of release 3.0
+the groups hold 1,638 spares of 26,182 µm² and 546 tie cells of 3,963 µm²,
+together 1.64% of the 1,841,324 µm² of standard cells there (the spares
+alone 1.42%, as ``make spares`` reports). The utilization at global placement,
+which the Die and core section counts, is 52.77% with them.
 
 Every group and tie cell is fixed (FIXED in the DEF), and the gates, the tie
 cells and the tie nets carry dont_touch, so that no repair resizes,
