@@ -255,6 +255,29 @@ spares-selftest: $(SPARES_LAYOUT) $(SPARES_PLACED)
 	$(if $(SPARES_PLACED),@grep -E '^spares: FAIL [0-9]+ spare cells removed since global placement' $(CHECK_DIR)/spares-selftest-group.log)
 	@echo "spares-selftest: each damaged copy failed on its own fault, as it must"
 
+# Digest the final layout's layers, cells, placement and supply wiring
+PYTHON_EXE ?= python3
+DIGEST_GDS ?= $(OUT_DIR)/final.gds
+DIGEST_DEF ?= $(FINAL_DEF)
+DIGEST_LAYERS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+LAYER_DIGEST := $(CHECK_DIR)/layer_digest.txt
+digest_run = $(PYTHON_EXE) scripts/layer_digest.py --layers $(DIGEST_LAYERS) $(1) $(2) $(3)
+
+.PHONY: layer_digest metal_only
+
+layer_digest: $(DIGEST_GDS) $(DIGEST_DEF)
+	@echo "layer_digest: $(DIGEST_GDS) and $(DIGEST_DEF)"
+	$(call check_log,layer_digest,layer_digest,$(call digest_run,$(DIGEST_GDS),$(DIGEST_DEF),--output $(LAYER_DIGEST)))
+
+# Hold a metal-only change to the digest of release 3.0
+METAL_ONLY_REFERENCE ?= runs/release3_layers.txt
+METAL_ONLY_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+metal_only_run = $(call digest_run,$(1),$(2),--compare $(3) --allow "$(METAL_ONLY_LAYERS)")
+
+metal_only: $(DIGEST_GDS) $(DIGEST_DEF)
+	@echo "metal_only: $(DIGEST_GDS) and $(DIGEST_DEF) against $(METAL_ONLY_REFERENCE)"
+	$(call check_log,metal_only,metal_only,$(call metal_only_run,$(DIGEST_GDS),$(DIGEST_DEF),$(METAL_ONLY_REFERENCE)) --output $(LAYER_DIGEST))
+
 # Cells and flops by unit, for the specification
 .PHONY: cells_by_unit
 cells_by_unit: $(OUT_DIR)/synth.v
