@@ -263,7 +263,7 @@ DIGEST_LAYERS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 LAYER_DIGEST := $(CHECK_DIR)/layer_digest.txt
 digest_run = $(PYTHON_EXE) scripts/layer_digest.py --layers $(DIGEST_LAYERS) $(1) $(2) $(3)
 
-.PHONY: layer_digest metal_only
+.PHONY: layer_digest metal_only metal_only-selftest
 
 layer_digest: $(DIGEST_GDS) $(DIGEST_DEF)
 	@echo "layer_digest: $(DIGEST_GDS) and $(DIGEST_DEF)"
@@ -277,6 +277,37 @@ metal_only_run = $(call digest_run,$(1),$(2),--compare $(3) --allow "$(METAL_ONL
 metal_only: $(DIGEST_GDS) $(DIGEST_DEF)
 	@echo "metal_only: $(DIGEST_GDS) and $(DIGEST_DEF) against $(METAL_ONLY_REFERENCE)"
 	$(call check_log,metal_only,metal_only,$(call metal_only_run,$(DIGEST_GDS),$(DIGEST_DEF),$(METAL_ONLY_REFERENCE)) --output $(LAYER_DIGEST))
+
+# Pass only if each damaged copy fails for its own fault, and copies with a new Metal3 shape or Via2 pass.
+# The copies are compared with the build's own digest, which layer_digest writes.
+damage_gds = DAMAGE_LAYERS=$(DIGEST_LAYERS) $(PYTHON_EXE) scripts/damage.py $(1) $(DIGEST_GDS) $(CHECK_DIR)/damaged_$(2).gds
+
+metal_only-selftest: layer_digest
+	@echo "metal_only-selftest: copies of $(DIGEST_GDS) and $(DIGEST_DEF) against $(LAYER_DIGEST)"
+	$(call damage_gds,moved-cell,moved_cell)
+	$(call check_damaged,metal_only-selftest-cell,metal_only,$(call metal_only_run,$(CHECK_DIR)/damaged_moved_cell.gds,$(DIGEST_DEF),$(LAYER_DIGEST)))
+	@grep -q '^metal_only: FAIL instances of sg13g2_nand2_1:' $(CHECK_DIR)/metal_only-selftest-cell.log
+	$(call damage_gds,topmetal1-shape,topmetal1)
+	$(call check_damaged,metal_only-selftest-topmetal1,metal_only,$(call metal_only_run,$(CHECK_DIR)/damaged_topmetal1.gds,$(DIGEST_DEF),$(LAYER_DIGEST)))
+	@grep -q '^metal_only: FAIL layer TopMetal1.drawing ' $(CHECK_DIR)/metal_only-selftest-topmetal1.log
+	python3 scripts/damage.py special-wire $(DIGEST_DEF) $(CHECK_DIR)/damaged_special_wire.def
+	$(call check_damaged,metal_only-selftest-supply,metal_only,$(call metal_only_run,$(DIGEST_GDS),$(CHECK_DIR)/damaged_special_wire.def,$(LAYER_DIGEST)))
+	@grep -q '^metal_only: FAIL special net VDD:' $(CHECK_DIR)/metal_only-selftest-supply.log
+	python3 scripts/damage.py moved-component $(DIGEST_DEF) $(CHECK_DIR)/damaged_components.def
+	$(call check_damaged,metal_only-selftest-components,metal_only,$(call metal_only_run,$(DIGEST_GDS),$(CHECK_DIR)/damaged_components.def,$(LAYER_DIGEST)))
+	@grep -q '^metal_only: FAIL components of sg13g2_inv_2:' $(CHECK_DIR)/metal_only-selftest-components.log
+	head -c 1000000 $(DIGEST_GDS) > $(CHECK_DIR)/damaged_truncated.gds
+	$(call check_damaged,metal_only-selftest-truncated,layer_digest,$(call digest_run,$(CHECK_DIR)/damaged_truncated.gds,$(DIGEST_DEF)))
+	$(call damage_gds,changed-cell,changed_cell)
+	$(call check_damaged,metal_only-selftest-definition,metal_only,$(call metal_only_run,$(CHECK_DIR)/damaged_changed_cell.gds,$(DIGEST_DEF),$(LAYER_DIGEST)))
+	@grep -q '^metal_only: FAIL cell definition sg13g2_nand2_1 changed' $(CHECK_DIR)/metal_only-selftest-definition.log
+	$(call damage_gds,metal3-shape,metal3)
+	$(call check_log,metal_only-selftest-metal3,metal_only,$(call metal_only_run,$(CHECK_DIR)/damaged_metal3.gds,$(DIGEST_DEF),$(LAYER_DIGEST)))
+	@grep -q '^metal_only: pass, 1 allowed differences' $(CHECK_DIR)/metal_only-selftest-metal3.log
+	$(call damage_gds,via2-instance,via2)
+	$(call check_log,metal_only-selftest-via2,metal_only,$(call metal_only_run,$(CHECK_DIR)/damaged_via2.gds,$(DIGEST_DEF),$(LAYER_DIGEST)))
+	@grep -q '^metal_only: allowed instances of VIA_Via2_YX:' $(CHECK_DIR)/metal_only-selftest-via2.log
+	@echo "metal_only-selftest: each damaged copy failed on its own fault, and the new Metal3 shape and Via2 passed, as they must"
 
 # Cells and flops by unit, for the specification
 .PHONY: cells_by_unit

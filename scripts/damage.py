@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Damaged copies of a layout, netlist or SDF file for the project checks' self-tests"""
 
+import os
 import re
 import sys
 
@@ -164,13 +165,117 @@ def spare_group(text):
     return text, f"{count} cells of spare group 0 and one inverter of group 1 removed"
 
 
+# Move the first supply stripe of the special nets up by 1 um
+def special_wire(text):
+    start = text.index("\nSPECIALNETS ")
+    end = text.index("\nEND SPECIALNETS", start)
+    stripe = re.compile(r"((?:\+ ROUTED|NEW) \w+ \d+ \+ SHAPE STRIPE \( -?\d+ )(-?\d+)( \) \( -?\d+ )(-?\d+)( \))")
+    match = stripe.search(text, start, end)
+    if match is None:
+        fail("no supply stripe")
+    moved = (match.group(1) + str(int(match.group(2)) + 1000) + match.group(3)
+             + str(int(match.group(4)) + 1000) + match.group(5))
+    return text[:match.start()] + moved + text[match.end():], "the first supply stripe moved up by 1 um"
+
+
+# Move the first sg13g2_inv_2 component one site to the right
+def moved_component(text):
+    component = re.compile(r"^(\s*- \S+ sg13g2_inv_2 [^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+)", re.M)
+    match = component.search(text)
+    if match is None:
+        fail("no placed sg13g2_inv_2")
+    moved = match.group(1) + str(int(match.group(2)) + 480)
+    return text[:match.start()] + moved + text[match.end():], "the first sg13g2_inv_2 component moved 0.48 um to the right"
+
+
+# Find a GDS layer by its name in the kit's layer properties
+def kit_layer(name):
+    import xml.etree.ElementTree as ElementTree
+
+    path = os.environ.get("DAMAGE_LAYERS")
+    if not path:
+        fail("DAMAGE_LAYERS must name the kit's layer properties")
+    for entry in ElementTree.parse(path).getroot().iter("properties"):
+        if (entry.findtext("name") or "").strip() == name:
+            layer, datatype = (entry.findtext("source") or "").strip().split("/")
+            return int(layer), int(datatype)
+    fail(f"no layer {name} in {path}")
+
+
+# Move the lowest NAND2 one site to the right
+def moved_cell(layout, top):
+    import klayout.db as db
+
+    nands = [instance for instance in top.each_inst() if instance.cell.name == "sg13g2_nand2_1"]
+    if not nands:
+        fail("no sg13g2_nand2_1 instance")
+    nand = min(nands, key=lambda instance: (instance.trans.disp.y, instance.trans.disp.x))
+    place = nand.trans.disp
+    nand.transform(db.Trans(480, 0))
+    return f"the sg13g2_nand2_1 at ({place.x}, {place.y}) moved 0.48 um to the right"
+
+
+def added_shape(name):
+    def add(layout, top):
+        import klayout.db as db
+
+        centre = top.bbox().center()
+        top.shapes(layout.layer(*kit_layer(name))).insert(db.Box(centre, centre).enlarged(1000, 1000))
+        return f"a 2 um square added on {name} at the die centre"
+    return add
+
+
+# Place one more Via2 at the die centre, from the via cells that the router already uses
+def added_via(layout, top):
+    import klayout.db as db
+
+    via = layout.cell("VIA_Via2_YX")
+    if via is None:
+        fail("no cell VIA_Via2_YX")
+    top.insert(db.CellInstArray(via.cell_index(), db.Trans(top.bbox().center().to_v())))
+    return "one VIA_Via2_YX added at the die centre"
+
+
+# Add a Metal1 square inside the NAND2 definition, which every NAND2 instance then carries
+def changed_cell(layout, top):
+    import klayout.db as db
+
+    nand = layout.cell("sg13g2_nand2_1")
+    if nand is None:
+        fail("no cell sg13g2_nand2_1")
+    nand.shapes(layout.layer(*kit_layer("Metal1.drawing"))).insert(db.Box(0, 0, 100, 100))
+    return "a Metal1 square added inside sg13g2_nand2_1"
+
+
+LAYOUT_KINDS = {"moved-cell": moved_cell, "topmetal1-shape": added_shape("TopMetal1.drawing"),
+                "metal3-shape": added_shape("Metal3.drawing"), "via2-instance": added_via,
+                "changed-cell": changed_cell}
+
 KINDS = {"top-wire": top_wire, "rows": rows, "weak-pad": weak_pad, "mesh": mesh, "hold": hold, "clock": clock,
          "scan-enable": scan_enable, "no-reset": no_reset, "late-clock": late_clock,
-         "gate-enable": gate_enable, "spare-output": spare_output, "spare-group": spare_group}
+         "gate-enable": gate_enable, "spare-output": spare_output, "spare-group": spare_group, "special-wire": special_wire,
+         "moved-component": moved_component}
 
-if len(sys.argv) != 4 or sys.argv[1] not in KINDS:
-    sys.exit(f"usage: damage.py {{{','.join(KINDS)}}} SOURCE TARGET")
+if len(sys.argv) != 4 or sys.argv[1] not in {**KINDS, **LAYOUT_KINDS}:
+    sys.exit(f"usage: damage.py {{{','.join({**KINDS, **LAYOUT_KINDS})}}} SOURCE TARGET")
 kind, source, target = sys.argv[1:]
+
+# Damage a GDS
+if kind in LAYOUT_KINDS:
+    import klayout.db as db
+
+    layout = db.Layout()
+    try:
+        layout.read(source)
+    except RuntimeError as error:
+        fail(f"cannot read {source}: {error}")
+    what = LAYOUT_KINDS[kind](layout, layout.top_cell())
+    options = db.SaveLayoutOptions()
+    options.write_context_info = False
+    layout.write(target, options)
+    print(f"damage: {target} written, {what}")
+    sys.exit(0)
+
 try:
     original = open(source).read()
 except OSError as error:
