@@ -688,20 +688,76 @@ it, and the change must say so. A change that loads a clock leaf or a reset
 leaf must pass the clock tree and reset tree checks again, because the leaf's
 delay grows with its load.
 
-Two comparisons with release 3.0 prove that a change is metal-only:
+The masks of release 3.0 are recorded in a digest, ``runs/release3_layers.txt``,
+which is what ``make layer_digest`` writes (``build/scripts/layer_digest.txt``)
+from the final GDS and DEF of the release build. It holds one SHA-256 for each
+item below. Shapes, instances and wires are sorted and given in database
+units, so the digest does not depend on the order in which a tool writes them.
+The files themselves are not hashed, because a GDS header carries the time at
+which it was written.
 
-- The GDS of the change and release 3.0's GDS are compared by XOR on every
-  datatype of the front-end layers, fill included (Activ 1, GatPoly 5,
-  Cont 6, nSD 7, pSD 14, SalBlock 28, NWell 31, nBuLay 32, ThickGateOx 44,
-  PWell 46) and on TopMetal1 and TopMetal2. The XOR must be empty.
-- The DEF components are compared instance by instance: the same names,
-  cells, locations, orientations and placement status. Only nets and wires
-  may differ.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Contents
+   * - Layer
+     - The top cell's own shapes on one layer and datatype, named as in the
+       kit's layer properties (for example ``Metal3.filler`` for 30/22)
+   * - Instances
+     - The placements of one cell in the top cell (cell name and
+       transformation)
+   * - Cell
+     - One cell definition under the top cell, with the layers that it and
+       its subcells draw on
+   * - Components
+     - The DEF components of one master (name, master, status, location and
+       orientation)
+   * - Special net
+     - The connections and wiring of one DEF special net, which covers the
+       supply rails, straps and grid
+
+``make metal_only`` digests ``build/ruidoso/final.gds`` and
+``build/ruidoso/final.def`` of your change and compares them with the digest
+of release 3.0 (set ``METAL_ONLY_REFERENCE`` for another). Every difference is
+printed, and the change passes only if each lies in Metal1 to Metal5 or Via1
+to Via4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - May differ
+     - Must be identical
+   * - Every datatype of Metal1 to Metal5 and Via1 to Via4 (drawing, pin,
+       text and filler)
+     - Every other layer, which includes the front-end layers, TopVia1,
+       TopMetal1, TopVia2, TopMetal2 and the pad openings (Passiv)
+   * - The instances of a cell that draws on those layers alone, such as the
+       router's via cells, and such a cell added or removed
+     - The instances of every other cell (standard cells, fillers, pads,
+       SRAMs and the vias up to the top metals)
+   * - The regular nets of the DEF
+     - Every cell definition, the DEF components and the special nets
+
+A failing line names the layer, cell, master or net that differs, but not the
+shape, because the digest holds hashes only. You can find the shape by an XOR
+of the two GDS files on that layer. Note that the comparison is only as good
+as the reference, so the release 3.0 build must itself pass ``make
+metal_only`` before the digest is used for a change.
+
+``make metal_only-selftest`` compares damaged copies of the build with the
+build's own digest. Each of these copies must fail: a standard cell moved by
+one site in the GDS, a square added on TopMetal1, a Metal1 square added inside
+a standard cell's definition, a component moved in the DEF, a supply stripe
+moved in the DEF, and a truncated GDS, which cannot be read. A square added on
+Metal3 and an extra Via2 must pass.
 
 The spares check, as written for release 3.0, fails on a spare whose pins are
 no longer tied and open. A change must list the spares that it uses and hold
-the remaining spares to the same rules. Neither the list nor the two
-comparisons exist in the repository yet.
+the remaining spares to the same rules. That list is not yet in the
+repository.
 
 Hand-off views
 --------------
