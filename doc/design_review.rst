@@ -558,3 +558,180 @@ this release, so a finding that needs a new bench run stays open.
      - None needed. The gates are latch based, and every core gate's enable
        comes from the core clock.
      - The crossings check
+
+Release 3.0
+-----------
+
+Release 3.0 is the next base layer: release 2.0's function with the receive
+edge fix (G10), spare cell groups for changes in the metal layers alone
+(specification, section Spare cells), and new bench cases. The plan for both
+was reviewed by a reviewer who had no part in it and worked only from the
+requirements and the plan. The review worked these cases: a flop added to
+the resequencer's release path, one behind a line engine's clock gate and one
+on the RMII clock, a spare flop's clock and reset taken in a metal-only
+change, the scan chains and the capture mode with spares present, and each
+reset released with the line clock high. Its findings are R1 to R19. The rows
+from release 2.0 that this release closes come first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G10
+     - After a datapath reset released with ``e1_rx_clk`` high, an enabled
+       receive engine took one line bit that the line did not send.
+     - low
+     - Both flops of the line synchronizer's clock bit and the edge flop
+       reset to 1. Release 2.0's proposed fix, the edge flop alone, was
+       wrong, because the synchronizer passes two low samples after the
+       release.
+     - ``make edge_proof`` (in CI and the project checks), whose self-test
+       fails on release 2.0's reset values and on the edge flop alone;
+       ``+test=resets`` and ``+test=domains`` release every reset with the
+       line clock held high, and release 2.0's RTL fails ``+test=domains``
+   * - E2
+     - Register requests refused back to back at the frame rate.
+     - low
+     - None needed in the design.
+     - ``+test=skew`` sends twelve requests behind a 1,500-byte packet:
+       four replies, eight refused with no effect, counter 123 up by exactly
+       8. It fails on a copy without the refusal count and on one that
+       allows a fifth reply
+   * - R1
+     - The 400 µm reach took the average output resistance and the first
+       percentile of slack. On the slower edge a detour at 300 µm already
+       costs 1.32 ns, and the release loop has under 0.5 ns.
+     - high
+     - The plan now gives the reach on the slower edge (95% of endpoints at
+       400 µm) and states that a change on the release loop or the counters'
+       selection fits only within about 100 µm or needs a new base layer.
+       No groups were added.
+     - Open in part. No trial change has been timed in sign-off
+   * - R2
+     - A spare flop's clock and reset connections add wire and load to a
+       leaf, which can break skew or hold, and no leaf keeps a free load.
+     - medium
+     - The integration notes require the clock, reset, hold and project
+       clock checks after such a change. No free load is reserved.
+     - Open. The checks run on the change when it is made
+   * - R3
+     - Nothing recorded the masks of release 3.0, so a metal-only change
+       could be compared with a rebuild that differs from them.
+     - high
+     - ``make layer_digest`` records a SHA-256 of each layer, cell
+       definition, cell's instances, the DEF's components and each supply
+       net. Release 3.0's digest is committed with its generator, and a
+       second build from the same commit gave the same digest.
+     - ``make metal_only`` and its self-test (a moved cell, a TopMetal1
+       shape, a changed cell, a moved component or supply stripe fail; a
+       Metal3 shape and a Via2 pass)
+   * - R4
+     - The planned XOR left out the top vias and the pad openings, and a
+       comparison of cells alone would pass a change to the supply wiring.
+     - medium
+     - Every layer but Metal1 to Metal5 and Via1 to Via4 is compared, and so
+       are the supply nets.
+     - ``make metal_only-selftest``
+   * - R5
+     - A metal-only change cannot add antenna diodes.
+     - medium
+     - The integration notes allow layer jumps only. No diode spares are
+       placed.
+     - Open. Sign-off's antenna check on the change
+   * - R6
+     - The mix has no one-stage OR or AND, no delay cell, no clock buffer
+       and no clock gate, so some changes need two spares in series.
+     - medium
+     - None in this release. The mix covers the changes that releases 1.1
+       and 3.0 needed.
+     - Open
+   * - R7
+     - A flop added behind an engine's gate may need a new term in the clock
+       request, and the engine proofs and the equivalence must be rerun.
+     - medium
+     - The integration notes list these steps for a metal-only change.
+     - Open until a change uses them
+   * - R8
+     - A used spare flop is on no chain, so it is an X source in capture.
+     - medium
+     - The integration notes require the patterns to mask what it reaches.
+       No capture patterns exist for any release yet.
+     - Open
+   * - R9
+     - Spare flops stay at X in every simulation, and carry no dont_touch.
+     - low
+     - None. Their outputs are open, so no check sees the X, and the spare
+       check fails on any spare removed, resized or moved.
+     - ``make spares``
+   * - R10
+     - Only the formal check covered G10, and no bench run released a reset
+       with the line clock high.
+     - medium
+     - ``make edge_proof`` runs in CI and the project checks, and two bench
+       runs release every reset with the line clock high.
+     - As for G10
+   * - R11
+     - The plan's reason why a pad reset gave no phantom bit was inverted.
+     - low
+     - Reworded: a pad reset clears the enables, and the write that enables
+       a link again comes microseconds later.
+     - Text only
+   * - R12
+     - The line sampling text named one synchronizer flop and was loose
+       about the settle stages.
+     - low
+     - Reworded: both flops of the clock bit and the edge flop reset to 1,
+       and the proof is stated against the second settle stage.
+     - ``make edge_proof``
+   * - R13
+     - The plan did not say how the reset-to-1 flops are built.
+     - medium
+     - The plan now says: ``sync_2ff`` takes a reset value, and synthesis
+       builds the flops as reset scan flops with inverted storage.
+     - The scan flush, sign-off's crossings check and the reset check on
+       release 3.0's netlist
+   * - R14
+     - The specification gave scan group 1's chains 2,906 flops, the
+       integration notes 2,890.
+     - medium
+     - The specification now gives 2,890, the length on release 3.0's
+       layout.
+     - ``make check_floorplan`` (chains 3 and 4, 2,890 flops each)
+   * - R15
+     - The spare area shares did not agree with the utilization rise.
+     - low
+     - Recomputed on release 3.0's layout: 1.42% of the standard cells for
+       the spares, 1.64% with their ties.
+     - ``make spares``
+   * - R16
+     - The plan did not say how the reach is measured, where the check runs,
+       or why 75 groups.
+     - low
+     - The check measures Manhattan distance on the routed layout, in the
+       project checks, and on the global placement in CI. The 75 groups
+       are the count that the 300 µm tiles give with some tiles empty.
+     - ``make spares``, CI
+   * - R17
+     - The mix is not checked against a change made in every engine.
+     - low
+     - None.
+     - Open
+   * - R18
+     - A spare flop on the RMII clock has no checked reset leaf nearby, and a
+       synchronizer built from spares would not be seen by the crossings
+       check.
+     - medium
+     - The integration notes require a new synchronizer to be declared to
+       the crossings check and the port budgets to be rerun.
+     - Open until a change uses them
+   * - R19
+     - The list of checks to rerun after a metal-only change was short.
+     - low
+     - The integration notes now require the whole sign-off run and every
+       project check.
+     - ``make signoff`` on the change

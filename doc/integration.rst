@@ -626,7 +626,7 @@ place.
 Spare cells
 -----------
 
-From release 3.0 the die carries 79 groups of spare cells, so that a later
+From release 3.0 the die carries 78 groups of spare cells, so that a later
 release can change the function in the metal layers alone. You will find them
 in the netlist, the DEF, the GDS and the parasitics as ordinary kit cells. The
 mix of a group, their places and the reach that sizes them are given in
@@ -683,10 +683,29 @@ as they are. No cell is added, removed, resized or moved, fillers included.
        comes through a spare inverter and the logic reads ``Q_N``
 
 A spare flop that a change uses is not scanned, because the kit's scan flops
-cannot be added in metal. The scan flush and the capture patterns do not cover
-it, and the change must say so. A change that loads a clock leaf or a reset
-leaf must pass the clock tree and reset tree checks again, because the leaf's
-delay grows with its load.
+cannot be added in metal. The scan flush does not cover it, and capture
+patterns must mask every capture that it reaches, since its state after a
+shift is unknown. A change that loads a clock leaf or a reset leaf must pass
+the clock tree and reset tree checks again, because the leaf's delay grows
+with its load and no leaf keeps a free load for a spare.
+
+A change is judged as a release is, on its own routed layout:
+
+* the whole sign-off run and every project check, so timing, hold and skew
+  in every mode and corner, the clock and reset trees, the scan flush, the
+  reset check and IR drop are all rerun;
+* ``make gate_proof``, ``make edge_proof`` and the engine equivalence on the
+  patched RTL, when the change adds a register behind an engine's gate,
+  whose clock request must then gain a term for every cycle in which the new
+  register loads;
+* equivalence of the changed netlist with the patched RTL, with each used
+  spare flop mapped to its register and ``Q_N`` read where the flop starts
+  at 1;
+* sign-off's antenna check, which a change must pass by layer jumps alone,
+  because no diode is among the spares;
+* a new crossing built from spare flops, declared to the crossings check
+  like the synchronizers of the RTL, and the port budgets of any changed port
+  rerun.
 
 The masks of release 3.0 are recorded in a digest, ``runs/release3_layers.txt``,
 which is what ``make layer_digest`` writes (``build/scripts/layer_digest.txt``)
