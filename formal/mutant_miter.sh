@@ -22,25 +22,61 @@ if ! python3 formal/mutants.py "$name" "$work"; then
     echo "miter: FAIL $name, no mutant copy"
     exit 2
 fi
-module=$(python3 -c "import json; print(json.load(open('$work/mutant.json'))['module'])")
-lanes=$(python3 -c "import json; print(' '.join(json.load(open('$work/mutant.json'))['lanes']))")
+setting() {
+    python3 -c "import json, sys; value = json.load(open('$work/mutant.json'))['$1']; \
+print(' '.join(value) if isinstance(value, list) else value)"
+}
+module=$(setting module)
+top=$(setting top)
+lanes=$(setting lanes)
+sources=$(setting sources)
+gated=$(setting gated)
+harness=()
+if [[ $top != "$module" ]]; then
+    harness=("$(setting harness)" "$work/${top}_mutant.sv")
+fi
 
 # Cut the memories out of both copies: their pins become outputs and their read data inputs,
 # which both copies share. Only the first miter compares the pins, so only it proves equality.
 { sed -n '/^module/,/^);/p' rtl/sram_2p_512x32.sv; printf '\nendmodule\n'; } > "$work/sram_2p_512x32.sv"
-echo "miter: $name, building the miters of $module"
-if ! yosys -q -l "$work/miter.log" -p "
+
+# Leave the clock gate cell empty, so that its pins stay in the netlist
+printf 'module sg13g2_slgcp_1 (input logic CLK, input logic GATE, input logic SCE, output logic GCLK);\nendmodule\n' \
+    > "$work/sg13g2_slgcp_1.sv"
+
+echo "miter: $name, reading $top"
+# shellcheck disable=SC2086
+if ! yosys -q -l "$work/read.log" -p "
     read_slang -j 1 --ignore-assertions --empty-blackboxes rtl/iwf_pkg.sv $work/sram_2p_512x32.sv \
-        rtl/$module.sv $work/${module}_mutant.sv $work/seen.sv --top ${module}_seen --top ${module}_mutant_seen
+        $work/sg13g2_slgcp_1.sv $sources rtl/$module.sv $work/${module}_mutant.sv ${harness[*]} $work/seen.sv \
+        --top ${top}_seen --top ${top}_mutant_seen
     proc
     expose -evert t:sram_2p_512x32
+    $([[ $gated == True ]] && echo 'flatten -nocleanup; opt_clean')
+    write_rtlil $work/cut.il"; then
+    echo "miter: FAIL $name, reading failed, see $work/read.log"
+    exit 2
+fi
+
+# Clock each flop behind a gate with the free clock and the gate's enable, since the proof
+# steps every flop in every cycle and would otherwise ignore the gate
+if [[ $gated == True ]]; then
+    if ! python3 formal/gated_flops.py "$work/cut.il" "$work/cut.il"; then
+        echo "miter: FAIL $name, no gated flops"
+        exit 2
+    fi
+fi
+
+echo "miter: $name, building the miters of $top"
+if ! yosys -q -l "$work/miter.log" -p "
+    read_rtlil $work/cut.il
     design -save cut
-    miter -equiv -flatten -make_assert -make_outputs ${module}_seen ${module}_mutant_seen miter
+    miter -equiv -flatten -make_assert -make_outputs ${top}_seen ${top}_mutant_seen miter
     hierarchy -top miter
     write_rtlil $work/pins.il
     design -load cut
     delete -output w:*.u_sram.*
-    miter -equiv -flatten -make_assert -make_outputs ${module}_seen ${module}_mutant_seen miter
+    miter -equiv -flatten -make_assert -make_outputs ${top}_seen ${top}_mutant_seen miter
     hierarchy -top miter
     write_rtlil $work/outputs.il"; then
     echo "miter: FAIL $name, miter build failed, see $work/miter.log"

@@ -3,16 +3,21 @@
 # Survivors proved equal to the design, and the observable mutant of the same register that the
 # proof must reject
 MUTANT_PROOFS := 4-written
-MUTANT_OBSERVABLE := 4-allocate
+MUTANT_OBSERVABLE := 4-allocate 94-stopped
+
+# Survivors whose miter has no answer yet, 91 with receive engine 8 and 94 with its clock gate
+# modelled as an enable. The target fails until PDR closes both.
+MUTANT_OPEN := 91 94
 
 # Survivors that differ at their module's outputs, each owed a test
 # Survivor 4 differs only in desc_wdata[0] while desc_request is low or that bit is masked, which
 # the descriptor memory never takes. 4-written proves it with that word compared as written.
-MUTANT_TRACES := 4 9
+# Survivor 91 differs at the pool writer's outputs when status_end[8] is free.
+MUTANT_TRACES := 4 9 91-writer
 
 MUTANT_SECONDS ?= 1200
 
-.PHONY: mutant_proof mutant_proof-selftest mutant_trace mutant_trace-selftest mutant_scenario mutant_scenario-selftest
+.PHONY: mutant_proof mutant_proof-selftest mutant_open mutant_trace mutant_trace-selftest mutant_scenario mutant_scenario-selftest
 
 mutant_proof:
 	@echo "mutant_proof: $(MUTANT_PROOFS)"
@@ -27,6 +32,9 @@ mutant_proof:
 	    fi; \
 	done; \
 	exit $$status
+
+mutant_open:
+	@$(MAKE) --no-print-directory mutant_proof MUTANT_PROOFS="$(MUTANT_OPEN)"
 
 mutant_proof-selftest:
 	@echo "mutant_proof-selftest: $(MUTANT_OBSERVABLE) must give a counterexample"
