@@ -1,8 +1,9 @@
-Mutant survivors 4 and 9
-========================
+Mutant survivors
+================
 
 Sign-off's mutants check has left two survivors in control logic since release 1.1: survivor 4 in
-the pool writer and survivor 9 in the link queues. Each is judged here by a miter. The module and a
+the pool writer and survivor 9 in the link queues. Release 3.0's draw adds survivor 91 in the pool
+writer and survivor 94 in the transmit engine. Each is judged here by a miter. The module and a
 copy with the mutant's change run side by side on the same inputs, start from the reset state, and
 are compared at every output in every cycle, with every input free. ``formal/mutants.py`` makes the
 copy at run time by one exact text edit of the module's RTL, so ``rtl/`` holds no mutant. PDR then
@@ -15,7 +16,8 @@ give equal read data, so a proof of this miter holds with the memories in place.
 differ, a second miter that compares only the module's own outputs looks for a difference there.
 
 Every figure below comes from one run of ``make mutant_proof mutant_proof-selftest`` and one of
-``make mutant_trace mutant_trace-selftest`` side by side, one PDR process each. A counterexample's
+``make mutant_trace mutant_trace-selftest`` side by side, one PDR process each. The rows of 91 and
+94 come from ``formal/mutant_miter.sh`` run by hand, two at a time. A counterexample's
 step varies from run to run (33 and 38 for survivor 4, 6 and 10 for survivor 9 in two runs each).
 A time gives both miters where a run needed the second.
 
@@ -55,6 +57,28 @@ Results
      - every output and memory pin
      - proved equal
      - 59 s
+   * - ``91-writer``
+     - ``frame_end[8]`` loaded when ``status_valid[8]`` is low instead of high (``pool_writer.sv``
+       line 175)
+     - as ``4-written``
+     - differs at ``desc_wdata`` in step 4, in ``CLOSE_HEAD``
+     - 26 s and 26 s
+   * - ``91``
+     - the same, with receive engine 8 behind its gate driving link 8
+     - as ``4-written``, and the engine's own outputs
+     - no answer
+     - 900 s
+   * - ``94``
+     - ``bit_work || fetch_work`` stuck at 1 in the transmit engine's clock request
+       (``e1_tx_engine.sv`` line 295)
+     - ``tx_data`` and ``word_request`` of the engine behind its gate
+     - no answer
+     - 900 s
+   * - ``94-stopped``
+     - the same term stuck at 0
+     - as ``94``
+     - differs at ``tx_data`` in step 4
+     - 1 s and 1 s
 
 ``mutant_proof`` passes on ``4-written``, and its self-test passes because ``4-allocate`` gives a
 counterexample under the same comparison. ``mutant_trace`` passes on ``4`` and ``9``, and its
@@ -132,6 +156,50 @@ cycle, with no lower link waiting, and it checks which link is answered first. I
 the rotation start and a link above 3 were eligible in every cycle, link 3 would never be served.
 Whether the changed order reaches the chip's pins was not examined.
 
+Survivors 91 and 94
+-------------------
+
+Both miters need part of the design around the mutated module, so ``formal/mutants.py`` can wrap
+it in a harness from ``formal/``. ``pool_writer_link8.sv`` feeds link 8 of the pool writer from a
+receive engine, and ``e1_tx_gated.sv`` puts the transmit engine behind its clock gate, each as the
+core connects them. Both copies start from their reset state, because the harness holds reset in
+the first cycle, and every input is free after it, reset and the gate's test enable included. The
+proof steps every flop in every cycle, so ``formal/gated_flops.py`` moves each flop behind a gate
+to the free clock with the gate's enable (its ``GATE`` or ``SCE`` pin), which is what the gate
+cell lets through. ``94-stopped`` shows that this model is live: with the request term stuck at 0
+the engine no longer follows its enable, and the miter finds it in 1 s.
+
+Survivor 94 keeps the transmit engine's gate open in every cycle. The gate proof shows that every
+register of the engine holds in a cycle without a clock request, so the mutant should change
+power only. The miter of design against mutant, comparing ``tx_data`` and ``word_request`` in
+every cycle, gave no answer within 900 s (PDR at frame 40). A run of the same circuit through
+signal correspondence and PDR merged only 2 of 229 flops and reached frame 38 with no answer when
+its 600 s budget ran out. The engine's equal registers are not inductive alone, because a cycle without a
+request holds them only in states that the planning flops have made consistent. Survivor 94
+therefore stays a survivor, with no proof and no counterexample.
+
+Survivor 91 loads the end mark of link 8 (``frame_end[8]``) in every cycle where
+``status_valid[8]`` is low, and holds it in the status cycle. With ``status_end[8]`` free, the
+pool writer alone differs in the descriptor word that it writes at ``CLOSE_HEAD``:
+
+.. code-block:: text
+
+   step 0: inputs alloc_exhausted=1, alloc_valid=1, desc_grant=1, rst_n=1, status_end={8}, write_request={8}
+   step 4:   differs: desc_wdata design 0x80000000 mutant 0x84000000
+
+Bit 26 of that word is the frame's end mark, which the mask of ``CLOSE_HEAD`` writes. A receive
+engine never sends ``status_end`` like this. It holds ``end_bit`` from the fifth byte of a frame
+until the fifth byte of the next one, pulses ``status_valid`` after the closing flag of a good
+frame, and asks for ``WRITE_END`` only after that flag. The mutant's mark trails ``status_end`` by
+a cycle, so it equals the design's whenever the ``WRITE_END`` of link 8 is loaded before the next
+frame's fifth byte has arrived. A test catches survivor 91 if it holds that ``WRITE_END`` off for
+longer, with a good frame followed at once by a frame whose end bit differs, for example by
+keeping the descriptor grant low or every other engine busy, and then checks the end mark of the
+stored frame. At the fastest line clock, one bit in two cycles, the hold-off is about 80 cycles,
+and at the E1 rate about 2,300. The miter with receive engine 8 in place leaves the pool writer's
+grants and the descriptor grant free, so that counterexample exists there too, but it needs a
+frame whose FCS checks, and PDR reached frame 129 without it in 900 s.
+
 Engine equivalence self-test
 ----------------------------
 
@@ -147,6 +215,9 @@ the check proves equal (exit 0) in a run of 4 s.
 
 Unchecked
 ---------
+
+``make mutant_open`` runs the miters of 91 and 94, and it fails while both end with no answer.
+No test for either survivor has been written, and neither case was replayed on the chip's pins.
 
 Registers without a reset start at zero in both copies, as in sign-off's own proof, and reset may
 come again at any cycle. ``make engine_equivalence`` on the unchanged engine was not run again,

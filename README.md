@@ -212,6 +212,7 @@ pictures) and, for `make model` only, rumur. Paths come from `PDK_ROOT` (the IHP
 | `make spares spares-selftest` | The spare cell groups of the final layout against the plan, and the check's self-test |
 | `make layer_digest metal_only metal_only-selftest` | The digest of the final layout's layers, cells, components and supply wiring, its comparison with release 3.0 for a metal-only change, and the comparison's self-test |
 | `make mutant_proof mutant_trace mutant_scenario` | The miter proof of survivor 4, the counterexamples of survivors 4 and 9, and survivor 9's plain case, each with a self-test (`-selftest`) |
+| `make mutant_open` | The miters of survivors 91 and 94, which fail while they have no answer |
 | `make model` | The two resequencer protocol models (outside CI) |
 | `make docs` | The documents as HTML |
 
