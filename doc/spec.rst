@@ -1688,7 +1688,9 @@ selected with ``+test=NAME`` and ends in ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``skew``
      - A 16-link bundle with one link 2 ms late at the receive edge
        (766-byte packets, the late link first in each round), then mixed
-       lengths up to 1,500 bytes, then pool exhaustion and recovery
+       lengths up to 1,500 bytes, then pool exhaustion and recovery, and
+       twelve register requests back to back behind a 1,500-byte packet, of
+       which eight are refused
    * - ``control``
      - LCP between fragments under differential delay, IPCP through a bundle
        in both directions, LCP relayed to links
@@ -1710,10 +1712,13 @@ selected with ``+test=NAME`` and ends in ``BENCH PASS`` or ``BENCH FAIL``.
      - Every register, reset values, unused addresses and all counters
    * - ``resets``
      - Link reset and disable in mid-frame, bundle reset in service, pad
-       reset with transfers in the first cycle after it
+       reset with transfers in the first cycle after it, and a link reset, a
+       disable and enable and a pad reset each released with the line clock
+       held high on a one
    * - ``domains``
      - RMII domain resets with requests 40 to 940 ns after the reset write,
-       and a datapath reset with 24-bit numbers near 9,000,000
+       and a datapath reset with 24-bit numbers near 9,000,000, and a
+       datapath reset released with a link's line clock held high on a one
    * - ``clocks``
      - Sixteen fragments closing in the same bit, and receive clocks at
        ±50 ppm
