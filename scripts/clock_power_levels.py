@@ -34,6 +34,7 @@ FORWARDED = ("forward", "forward_pad")
 TREE_LEVELS = ("feed", "select", "logic", "trunk", "leaf", "below")
 PARTS = ("switching", "internal", "leakage")
 
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 CLOCK = re.compile(r"create_clock\s.*-name\s+(\S+)\s.*\[get_ports\s+\{?([^}\]\s]+)\}?\]")
 GENERATED = re.compile(r"create_generated_clock\s.*-name\s+(\S+)\s.*\[get_ports\s+\{?([^}\]\s]+)\}?\]\s*$")
 GROUP = re.compile(r"GROUP (\w+) (\S+)$")
@@ -97,6 +98,12 @@ def main():
     result = analyse(folder, options.netlist)
     cells, power, kind, loads, figures = (result[key] for key in ("cells", "power", "kind", "loads", "figures"))
     flops, rate = result["flops"], result["rate"]
+
+    # Leave out the spare flops, whose clock pins are tied and never toggle
+    spare_flops = {name for name, flop in flops.items() if name.startswith("spare_") and not flop["edges"]}
+    if spare_flops:
+        say(f"{len(spare_flops)} spare flops with tied clocks left out")
+        flops = {name: flop for name, flop in flops.items() if name not in spare_flops}
 
     def outputs(name):
         return [net for pin, nets in cells[name]["pins"].items() if pin in OUTPUT_PINS for net in nets]
@@ -196,8 +203,15 @@ def main():
             fail(f"no flop drives the forwarded clock {clock['name']}")
         forwarded[source] = domain
 
+    # Leave out the tie cells on spare flops' clock pins, which drive no clock and which sign-off's clock
+    # group leaves out too
+    spare_ties = {name for name in cells if kind[name] == "tree" and name.startswith("spare_")
+                  and TIE.match(cells[name]["type"])}
+    if spare_ties:
+        say(f"{len(spare_ties)} tie cells on spare flops' clock pins left out")
+
     # Every clock-tree cell and gate must sit on a functional clock
-    network = {name for name in cells if kind[name] in ("tree", "gate")}
+    network = {name for name in cells if kind[name] in ("tree", "gate")} - spare_ties
     if missing := sorted(network - place.keys()):
         fail(f"{len(missing)} clock cells lie on no functional clock, such as {missing[0]}")
     pads = {name for name, (_, level) in place.items() if level == "pad"}
