@@ -274,6 +274,50 @@ uncommitted working tree that the run synthesized, on 2026-12-20.
      - 0
      - 3,329,496
      - Spare cells for release 3.0
+   * - ``3.0-fix-1``
+     - ``d9cd481``
+     - 64,898 in synthesis
+     - GDS, no spares, setup missed in the counters
+     - −7.603 flow final
+     - −659.83 flow final
+     - +0.099 flow final
+     - not recorded
+     - 0
+     - 3,306,809
+     - Release 3.0
+   * - ``3.0-counters``
+     - ``d9cd481``
+     - 64,898 in synthesis
+     - GDS, no spares, counters held beside the descriptor SRAM
+     - +0.431 flow final
+     - not recorded
+     - +0.093 flow final
+     - not recorded
+     - 0
+     - not recorded
+     - Release 3.0
+   * - ``3.0-freeze``
+     - ``d9cd481``
+     - 64,870
+     - GDS with 78 spare groups, sign-off of the logic, layout, timing and deck groups ``PARTIAL`` (21 passed, open on the tool row), extra DRC rules pass
+     - +0.304 flow final
+     - 0
+     - +0.102 flow final
+     - 592
+     - 0
+     - 3,348,079
+     - Release 3.0 (RTL freeze)
+   * - ``release-3.0``
+     - ``d9cd481`` (release commit ``db90d52``)
+     - 64,870
+     - GDS from an empty build, same DEF as ``3.0-freeze``, whole sign-off ``OPEN`` on the tool row, project and hand-off checks pass
+     - +0.304 flow final; sign-off +0.293
+     - sign-off 0
+     - +0.102 flow final; sign-off +0.092
+     - 592
+     - 0
+     - 3,348,079
+     - Release 3.0
 
 The release run's build folder was not kept, so two figures of ``release-2.0`` come from a
 rebuild of ``e0eaf49`` from an empty build folder with ``make final THREADS=8``: the global
