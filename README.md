@@ -5,49 +5,59 @@ Ruidoso-IWF joins sixteen E1 links, grouped in up to eight multilink PPP bundles
 packets and sends them as VLAN-tagged frames, and it cuts frames from Ethernet into fragments over
 the member links of their bundle. A host configures it with frames of EtherType 0x88B5. The chip
 is one flat level, `ruidoso`, in IHP SG13G2 with 79 pads and ten 512x32 SRAMs, clocked at
-116.736 MHz (8.566 ns), 57 times the E1 bit rate. Release 1.1 is the same die with three more
-gates, added by an ECO on the release 1.0 layout, so that counter 123 also counts the register
-requests that the chip drops. Release 2.0, the one that this tree builds, is release 1.1's
-function on a new layout with clock gates, which draws 39.98 mW at the sustained workload against
-release 1.x's 86.58 mW.
+116.736 MHz (8.566 ns), 57 times the E1 bit rate. Release 3.0, the one that this tree builds, is
+the next base layer: release 2.0's function, with clock gates and 40.26 mW at the sustained
+workload, plus a fix of the first line bit after a datapath reset and 78 groups of spare cells,
+so that the next change can be made in the metal layers alone.
 
-<img src="doc/images/routed.png" alt="Routed layout of release 2.0" width="320">
+<img src="doc/images/routed.png" alt="Routed layout of release 3.0" width="320">
 
-## Release 2.0
+## Release 3.0
 
-Release 2.0 is commit `e0eaf49`, with the documents and records that follow it (none of the later
-commits touches a build file). Its figures come from the release run, a clean checkout of that
-commit with an empty build folder: `make final THREADS=8`, `make signoff THREADS=8
-SIGNOFF_JOBS=12` with `--record`, and `make handoff check_handoff` (run record *Release 2.0*).
+Release 3.0 is commit `db90d52`, with the documents and records that follow it (none of the later
+commits changes the RTL, the constraints or the layout flow). Its figures come from the release
+run, a clean checkout of that commit with an empty build folder: `make final THREADS=8`, `make
+signoff THREADS=8 SIGNOFF_JOBS=12` with `--record`, and `make handoff check_handoff` (run record
+*Release 3.0*). The kit's extra DRC rules ran once in a run of their own (`make extra_drc`).
 
-| Target | Required | Release 2.0 | Release 1.1 (`e5917c3`) |
-|---|---|---|---|
-| Power at the sustained workload (`power_mw`) | at most 60 mW | 39.98 mW (estimate 39.2 mW) | 86.58 mW |
-| Setup, slow corner, `func` / `capture` / `shift` | slack ≥ 0 | +0.438 / +1.739 / +1.740 ns | +0.259 / +1.414 / +1.414 ns |
-| Hold, every mode and corner | slack ≥ 0 | +0.095 ns (fast) | +0.098 ns |
-| Clock insertion from the pad, skew (`core_clk`, slow) | 3.5 ns, 0.6 ns | 3.083 ns, 0.478 ns | 2.748 ns, 0.357 ns |
-| Cells, registers (synthesis) | 96,000 at most | 64,865, 17,759; 2,163 clock gates | 76,809, 17,791; 576 gates |
-| Utilization of the freeze netlist, die | 53 ± 1%, 3,145 µm square | 52.19%, die unchanged | 53.23% |
-| Hold buffers | under 8% of cell area | 1.13% | 0.87% |
-| E1 transmit pin spread | 5 ns | 1.947 ns slow, 1.026 ns fast | 2.233 ns, 1.167 ns |
-| Static IR, full load / each shift group | 1.6% / 2% | 0.265% / at most 0.468% | 0.51% / 0.537% |
-| Cycles per line bit | 56.5 to 57.0 | 57 | 57 |
-| Bench, coverage, mutants | 11 runs; 90%; 85% and 70% | pass (159 s); 98.45% and 97.57%; 28 of 30 and 18 of 20 | pass (402 s); same coverage; 28/30, 18/20 |
-| DRC, LVS, equivalence | clean | 0 markers, 25 of 25, `equiv` and `rtl` pass, eqcheck proofs pass | same |
-| Scan flush (8 chains, slow and fast delays), reset check with gate enables | pass | pass; 2,163 gate enables known after reset | pass |
-| Engine clock requests (`make gate_proof`) | every register change has a request | pass, with five receive registers covered by an output proof | n/a |
+| Target | Required | Release 3.0 (`db90d52`) | Release 2.0 (`e0eaf49`) | Releases 1.1 (`e5917c3`) and 1.0 (`eb44f44`) |
+|---|---|---|---|---|
+| Power at the sustained workload (`power_mw`) | at most 60 mW | 40.26 mW | 39.98 mW | 86.58 mW |
+| Setup, slow corner, `func` / `capture` / `shift` | slack ≥ 0 | +0.293 / +1.091 / +1.091 ns | +0.438 / +1.739 / +1.740 ns | +0.259 / +1.414 / +1.414 ns |
+| Hold, every mode and corner | slack ≥ 0 | +0.092 ns (fast) | +0.095 ns | +0.098 ns |
+| Clock insertion from the pad, skew (`core_clk`, slow) | 3.5 ns, 0.6 ns | 3.073 ns, 0.409 ns | 3.083 ns, 0.478 ns | 2.748 ns, 0.357 ns |
+| Cells, registers (sign-off's count, synthesis) | 96,000 at most | 64,870, 17,759 | 64,865, 17,759 | 76,781 (1.0) and 76,784 (1.1), 17,791 |
+| Spare cells | groups within reach of every logic cell | 78 groups, 1,638 spares, 1.42% of the cell area, each kind within 369 µm (reach 400 µm) | none | none |
+| Utilization at global placement of the freeze netlist, die | 53 ± 1%, 3,145 µm square | 52.77%, die unchanged | 52.19% | 53.23% |
+| Hold buffers | under 8% of cell area | 0.96% | 1.13% | 0.87% |
+| E1 transmit pin spread | 5 ns | 2.110 ns slow, 1.055 ns fast | 1.947 ns, 1.026 ns | 2.233 ns, 1.167 ns |
+| Static IR, full load / each shift group | 1.6% / 2% | 0.270% / at most 0.535% | 0.265% / at most 0.468% | 0.51% / 0.537% |
+| Cycles per line bit | 56.5 to 57.0 | 57 | 57 | 57 |
+| Bench, coverage, mutants | 12 runs at most; 90%; 85% and 70% | 11 runs pass (209 s); 98.45% and 97.57%; 28 of 30 and 18 of 20 | pass (159 s); 98.45%, 97.57%; 28/30, 18/20 | pass (402 s); 98.46%, 97.57%; 28/30, 18/20 |
+| DRC, LVS, equivalence | clean | 0 markers, and 0 with the extra rules; 25 of 25; `equiv` and `rtl` pass | 0 markers (extra rules left out), 25 of 25, pass | same as 2.0 |
+| Scan flush (8 chains, slow and fast delays), reset check with gate enables | pass | pass; 2,163 gate enables known after reset | pass | pass |
+| Engine proofs (`make gate_proof`, `make edge_proof`) | pass | both pass | gate proof passes | n/a |
 
-**Release 2.0 is not signed off.** Its whole sign-off run ends `SIGNOFF OPEN`, 28 checks passed,
-open only on the routing check's layer item (a tool row, as for releases 1.0 and 1.1). The power
-goal passes. Open, besides that row: `bench_time` (159 s against 40 s) and
-`pool_2ms_worst_alignment` (N1), both in `signoff/pending`; review findings G10 and E2, which need
-a bench run that the locked bench does not have; no capture patterns were generated. `.ci/run` on a clean clone of
-`645c009`, with an empty home folder, passed all ten steps in 684 s on 15 cores (1,120 s on
-`83faf3b`). A rebuild of `e0eaf49` from an empty build folder gave the same layout by the
-flow's final slacks and sign-off's wire length, and the routing check's same layer item.
+**Release 3.0 is not signed off.** Its whole sign-off run ends `SIGNOFF OPEN`, 28 checks passed,
+open only on the routing check's layer item, the tool row that every release has listed. The
+goals pass, and so does every project check and hand-off check. `make release` (the release bars)
+was not run, and would fail on that row as release 1.0's did. Open, besides that row:
 
-Releases 1.0 and 1.1 build from commit `e5917c3` (`make final`, then `make eco1`); this tree no
-longer has ECO 1's patched build, since its function is in `rtl/` and `tb/`.
+- `bench_time` (209 s against 40 s) and `pool_2ms_worst_alignment` (N1), both in
+  `signoff/pending`.
+- Mutant survivors 4, 9, 91 and 94: 4 is proved equal only as the descriptor memory takes its
+  word, 9 shows at the link queues' outputs but no pin-level test was found, and the miters of 91
+  and 94 gave no answer (run record *Mutant survivors*).
+- Review findings R1 (no trial metal-only change timed in sign-off) and R2, R5 to R8, R17 and
+  R18 (section Release 3.0 of the review table).
+- No capture patterns were generated for any release.
+
+`.ci/run` on a clean clone of `d2c8672`, with an empty home folder, passed all 13 steps in 2,480 s
+while the release run shared the machine.
+
+Release 2.0 builds from commit `e0eaf49` (`make final`, `make signoff`, `make handoff
+check_handoff`), and releases 1.0 and 1.1 from commit `e5917c3` (`make final`, then `make eco1`).
+Each checkout holds its own RTL, bench, flow and records.
 
 ## Release 1.0 and 1.1 targets and results
 
@@ -84,7 +94,7 @@ The last two rows give release 1.1's figures, with the ECO's three cells on top 
 | Release 1.1: ECO on the frozen layout | no cell moved, at most 3 added and 3 removed, nets rerouted bounded | 0 moved, 3 added, 0 removed or resized, 10 nets rerouted; ports, pins, pin order, outline, clock trees and placement unchanged | release 1.1 sign-off (`frozen`, goals) |
 | Release 1.1: everything else | release 1.0's limits | equal to release 1.0 in every timing figure of every mode and corner; DRC 0, LVS 25 of 25, IR 0.51%, 86.58 mW; bench passes (402 s), coverage 98.46% and 97.57%, mutants 28 of 30 and 18 of 20; the ECO netlist proved equal to the patched RTL | release 1.1 sign-off, ECO timing |
 
-## Sign-off status
+## Sign-off status of releases 1.0 and 1.1
 
 **Neither release is signed off.** In the release 1.1 runs, the whole sign-off of release 1.0
 ends `SIGNOFF OPEN` with 28 checks passed, and that of release 1.1 ends `SIGNOFF OPEN` with 29
@@ -148,49 +158,26 @@ check_handoff` writes and checks both packages (release 1.1's in `build/eco1/han
 
 ## Closed and open
 
-Closed:
+Closed in release 3.0:
 
-- The specification, interface, integration notes, pinout, protocol models and review table in
-  `doc/`. Both resequencer models pass (`make model`).
-- The complete RTL at full size, frozen at commit `4eebcbf` with `WINDOW` = 64, and three later
-  edits that change no function, the last proved by equivalence (*Ruidoso-IWF specification*,
-  section Cell count, gives the cells and flops of each unit).
-- The testbench, with the N3 case of five register requests behind a busy egress, and the R6
-  case aimed at the loss timer's exact cycle in every run (1,522 cycles after fragment n+2, the
-  next cycle rejected). All eleven runs pass on the RTL, in gatesim on both netlists from four
-  starts, and three of them in four states in the reset check, for both releases.
-- The flow from synthesis to GDS, with scan in eight chains and four groups, designed reset
-  trees, test-mode repair, a scripted routed ECO, fill with the keep-out's fill in a cell of its
-  own, and seal ring. Each stage reruns when the content of its inputs changes.
-- The hand-off packages of both releases (`make handoff`) and their checks (`make
-  check_handoff`): both netlists of each equal their RTL, each corner's parasitics give their
-  sign-off run's worst slack within 5 ps, each timing model stays within 25 ps of flat timing, and
-  the pinout matches the specification (release 1.1 runs).
-- The scan flush with the routed delays of the slow and fast corners (`make timed_scan_shift`),
-  which passes with no timing check violation on both releases.
-- Release 1.1 (ECO 1): the RTL and test patches, the layout change on release 1.0's database,
-  its own sign-off configuration with `[frozen]` and goals, all of them met, and both designs
-  judged by one `make signoff`.
-- The layout and drop pictures carry no time stamp, so a rebuild leaves them unchanged.
-- `make ci`, with the function checks beside the flow and ECO 1's patched bench: all ten steps
-  pass (commit `3179ecf`).
+- The receive edge fix (review finding G10), proved by `make edge_proof` and covered by bench
+  runs that release every reset with the line clock high; `+test=domains` fails on release 2.0's
+  RTL.
+- Spare cells: the plan (specification, section Spare cells; integration notes, sections Spare
+  cells and Metal-only changes), the placement script, the spare check with its self-test, and
+  the layer digest of release 3.0 (`runs/release3_layers.txt`) with `make metal_only` and its
+  self-test for the next change.
+- Review finding E2 (refused register requests at the frame rate), in `+test=skew`.
+- The engine equivalence's self-test, which now fails with a counterexample on a receive engine
+  without one term of its clock request.
+- The kit's extra DRC rules, run once on release 3.0's layout with no marker.
+- The clock power by level, in the run record *Release 3.0*.
+- The release 3.0 review (findings R1 to R19) in the review table.
 
-Open (each with its figure in `signoff/pending` or above): the routing check's layer item (a
-tool item), the bench time and the pool's worst alignment at 2 ms, as the status above says. Also
-open:
-
-- The kit's extra DRC decks are left out of the runs, as a release of this size leaves them out.
-- Release 1.1's mutants add survivor 4 (the pool writer's `new_block[0]` stuck at 0 in its `LOAD`
-  branch). It changes only bits of `desc_wdata` that the descriptor memory never takes, and
-  `make mutant_proof` proves it equal with that word compared as the memory takes it, but
-  sign-off compares every output in every cycle and keeps it as a survivor. Survivor 9 (the link
-  queues' `eligible_after[3]` stuck at 0) changes the order in which links are served, and
-  `make mutant_trace` shows it at the link queues' outputs. It is owed a test (run record
-  *Mutant survivors 4 and 9*).
-- `make ci` misses its 20-minute aim. `.ci/run` on a clean clone of commit `3179ecf`, with an
-  empty home folder, passed all ten steps in 1,319 s on 15 cores (four threads for the flow and
-  eleven jobs for the function checks beside it); the mutants check took 1,312 s of it, and
-  ECO 1's step 216 s on the flow's side.
+Open (each with its figure in `signoff/pending`, the review table or the run records): the
+routing check's layer item (a tool item), the bench time, the pool's worst alignment at 2 ms,
+the four mutant survivors, review findings R1, R2, R5 to R8, R17 and R18, and capture patterns.
+`make ci` misses its 20-minute aim, mostly in the mutants check.
 
 ## Using the repository
 
@@ -209,6 +196,8 @@ pictures) and, for `make model` only, rumur. Paths come from `PDK_ROOT` (the IHP
 | `make release` | The same run with the release bars, on which an open item fails |
 | `make handoff check_handoff` | The hand-off package from the final layout and sign-off reports, and the check of each view |
 | `make script-checks scripts-selftest` | The project's own checks and their self-tests |
+| `make extra_drc` | The kit's extra DRC rules on the final GDS, in a sign-off run of their own |
+| `make edge_proof edge_proof-selftest` | The proof that a receive engine takes a bit only for a real line clock edge after every reset, and its self-test on release 2.0's engine |
 | `make spares spares-selftest` | The spare cell groups of the final layout against the plan, and the check's self-test |
 | `make layer_digest metal_only metal_only-selftest` | The digest of the final layout's layers, cells, components and supply wiring, its comparison with release 3.0 for a metal-only change, and the comparison's self-test |
 | `make mutant_proof mutant_trace mutant_scenario` | The miter proof of survivor 4, the counterexamples of survivors 4 and 9, and survivor 9's plain case, each with a self-test (`-selftest`) |
@@ -232,5 +221,5 @@ by default; CI gives it the cores that the flow leaves).
 | `signoff/` | Sign-off configuration, the locked limits and the open items (`signoff/pending`) |
 | `doc/` | Specification, interface, integration notes, pinout, models and the review table |
 | `runs/` | Run table and records of the runs that decided something |
-| `formal/` | The proof that each line engine's registers change only on its clock requests, and the mutant miters |
+| `formal/` | The proofs that each line engine's registers change only on its clock requests and that a receive engine takes only real line bits, and the mutant miters |
 | `tools/` | What names the tools: synthesis script, make includes, versions |
