@@ -4,34 +4,39 @@ Ruidoso-IWF integration notes
 Ruidoso-IWF comes to you as a whole die: a 3.145 mm square in IHP SG13G2 with
 its pad ring, bond pads, seal ring and fill, built as one flat level named
 ``ruidoso``, with the keep-out's fill in one child cell. It joins sixteen E1 line interfaces to one RMII Ethernet PHY, and
-it holds ten 512x32 SRAMs and 64,865 cells by sign-off's count. These notes give
+it holds ten 512x32 SRAMs and 64,870 cells by sign-off's count. These notes give
 what you need to place it in a package and on a board, to time it in your own
 analysis and to test it. The function is specified in *Ruidoso-IWF
 interface* and the structure in *Ruidoso-IWF specification*.
 
-The figures below come from the release 2.0 layout, built from a clean
-checkout of commit ``e0eaf49`` with an empty build folder, and from the
-sign-off run, the project's checks and the hand-off checks of that build.
-Release 2.0 has the function of release 1.1 on the floorplan, pads and outline
-of release 1.0, and it clocks registers only in cycles in which they can take
-a new value. Each line engine has a clock gate that its own requests open, and
-synthesis gates the register banks that load under one enable
-(*Ruidoso-IWF specification*, section Clock gates). Its whole sign-off run
+The figures below come from the release 3.0 layout, built from commit
+``db90d52``, and from the sign-off run, the project's checks and the hand-off
+checks of that build. Release 3.0 is a new layout of release 2.0 with the same
+pads, SRAMs, clocks and die. It adds 78 groups of spare cells (section Spare
+cells) and the receive edge fix, so that a link no longer takes a bit that the
+line did not send when ``e1_rx_clk`` is high at the release of a datapath
+reset (*Ruidoso-IWF interface*, section Releases). Like release 2.0, it clocks
+registers only in cycles in which they can take a new value. Each line engine
+has a clock gate that its own requests open, and synthesis gates the register
+banks that load under one enable (*Ruidoso-IWF specification*, section Clock
+gates). Its whole sign-off run
 passes 28 checks, among them timing in all three modes at both corners (clock
 gate enables included), DRC, LVS, static IR drop, equivalence, the power goal
 and the testbench on the final netlist, and it ends open on one item, which
 the section Not signed off describes.
 
-Releases 1.0 and 1.1 have the same pads, pins, outline and constraints, so you
-can place and constrain any release with these notes (*Ruidoso-IWF interface*,
-section Releases). Release 1.1 is the release 1.0 layout with three more
-gates, added by an ECO so that counter 123 also counts the register requests
-that the chip drops. Both draw 86.58 mW at the sustained workload, against
-40.0 mW for release 2.0, and their scan capture results differ from release
-2.0's (section Test). Their hand-off packages are built from commit
-``e5917c3``, where ``make handoff`` writes release 1.0's in ``build/handoff``
-and release 1.1's in ``build/eco1/handoff``. Their own figures stand in the run
-records *Closure and release 1.0* and *ECO 1 and release 1.1*.
+Releases 1.0, 1.1 and 2.0 have the same pads, pins, outline and constraints,
+so you can place and constrain any release with these notes (*Ruidoso-IWF
+interface*, section Releases). Release 1.1 is the release 1.0 layout with
+three more gates, added by an ECO so that counter 123 also counts the register
+requests that the chip drops. Both draw 86.58 mW at the sustained workload,
+against 40.3 mW for release 3.0, and their scan capture results differ from
+those of releases 2.0 and 3.0 (section Test). Their hand-off packages are
+built from commit ``e5917c3``, where ``make handoff`` writes release 1.0's in
+``build/handoff`` and release 1.1's in ``build/eco1/handoff``. Their own
+figures stand in the run records *Closure and release 1.0* and *ECO 1 and
+release 1.1*. Release 2.0's package is built from commit ``e0eaf49``, and its
+figures stand in the run record *Release 2.0*.
 
 Pad ring
 --------
@@ -188,7 +193,7 @@ keeps the Ethernet interframe gap meets.
 Each clock enters through its input pad and a tree inside the die. Insertion
 delay is counted from the input pad cell, and the figure from the port adds the
 board driver's delay into the pad (``sg13g2_buf_8`` in the constraints). The
-figures come from the project's clock check on the release 2.0 layout, with
+figures come from the project's clock check on the release 3.0 layout, with
 extracted wires and no derates. The scan clocks are those of the test modes.
 
 .. list-table::
@@ -202,40 +207,40 @@ extracted wires and no derates. The scan clocks are those of the test modes.
      - Skew, slow and fast
    * - ``core_clk``
      - 17,507
-     - 3.083 ns (4.124 ns)
-     - 1.508 ns (1.942 ns)
-     - 0.478 ns, 0.245 ns
+     - 3.073 ns (4.114 ns)
+     - 1.473 ns (1.907 ns)
+     - 0.409 ns, 0.213 ns
    * - ``rmii_clk``
      - 290
-     - 0.952 ns (1.993 ns)
-     - 0.419 ns (0.853 ns)
-     - 0.116 ns, 0.049 ns
+     - 1.270 ns (2.311 ns)
+     - 0.553 ns (0.987 ns)
+     - 0.098 ns, 0.041 ns
    * - ``scan_clk0``
      - 6,772
-     - 2.412 ns (3.452 ns)
-     - 1.163 ns (1.597 ns)
-     - 0.301 ns, 0.139 ns
+     - 2.442 ns (3.483 ns)
+     - 1.186 ns (1.620 ns)
+     - 0.250 ns, 0.141 ns
    * - ``scan_clk1``
      - 5,806
-     - 2.556 ns (3.596 ns)
-     - 1.228 ns (1.662 ns)
-     - 0.343 ns, 0.143 ns
+     - 2.792 ns (3.832 ns)
+     - 1.313 ns (1.747 ns)
+     - 0.408 ns, 0.197 ns
    * - ``scan_clk2``
      - 4,929
-     - 2.468 ns (3.508 ns)
-     - 1.190 ns (1.624 ns)
-     - 0.416 ns, 0.218 ns
+     - 2.744 ns (3.784 ns)
+     - 1.333 ns (1.767 ns)
+     - 0.305 ns, 0.184 ns
    * - ``scan_clk3``
      - 290
-     - 0.952 ns (1.993 ns)
-     - 0.419 ns (0.853 ns)
-     - 0.116 ns, 0.049 ns
+     - 1.270 ns (2.311 ns)
+     - 0.553 ns (0.987 ns)
+     - 0.098 ns, 0.041 ns
 
 Every figure is within the targets of 3.5 ns of insertion from the pad and
 0.6 ns of skew. Every flop behind a clock gate counts as a sink, and the sinks
 of ``core_clk`` include the clock pins of the ten SRAMs. The seventeen E1
-transmit pins switch within 1.947 ns of each other at the slow corner and
-1.026 ns at the fast corner (the project's pin spread check on the same
+transmit pins switch within 2.110 ns of each other at the slow corner and
+1.055 ns at the fast corner (the project's pin spread check on the same
 layout), against 5 ns.
 
 Resets
@@ -263,7 +268,7 @@ synchronizers take the release at any phase.
 
 Each domain reset reaches its flops through a buffer tree of at most eight
 loads per buffer, rooted at the test bypass mux of its synchronizer. The
-figures come from the flow's reset report on the final release 2.0 layout,
+figures come from the flow's reset report on the final release 3.0 layout,
 with its routed parasitics, and the insertion delays are counted from that mux.
 
 .. list-table::
@@ -279,25 +284,25 @@ with its routed parasitics, and the insertion delays are counted from that mux.
      - Skew, fast
    * - ``core_rst_n``
      - 956
-     - 165
-     - 0.755 to 2.178 ns
-     - 1.423 ns
-     - 0.304 to 0.907 ns
-     - 0.603 ns
+     - 164
+     - 0.782 to 2.224 ns
+     - 1.442 ns
+     - 0.308 to 0.915 ns
+     - 0.606 ns
    * - ``dp_rst_n``
-     - 9,348
-     - 1,369
-     - 1.173 to 2.536 ns
-     - 1.363 ns
-     - 0.454 to 1.114 ns
-     - 0.659 ns
+     - 9,345
+     - 1,364
+     - 1.099 to 2.384 ns
+     - 1.285 ns
+     - 0.444 to 0.957 ns
+     - 0.513 ns
    * - ``rmii_rst_n``
      - 112
-     - 18
-     - 0.566 to 0.744 ns
-     - 0.177 ns
-     - 0.227 to 0.304 ns
-     - 0.077 ns
+     - 17
+     - 0.531 to 0.659 ns
+     - 0.128 ns
+     - 0.217 to 0.266 ns
+     - 0.049 ns
 
 After a chip reset every link is disabled, and your host software enables
 links and bundles with register writes. A register request is taken in the
@@ -380,7 +385,7 @@ low. ``scan_en`` high shifts the chains and holds every clock gate open.
      - ``e1_tx_data[7]`` (28)
      - 290
 
-The chain lengths are those of the final netlist of the release 2.0 layout.
+The chain lengths are those of the final netlist of the release 3.0 layout.
 No chain inverts, so each scan-out bit equals the bit shifted in as many
 cycles earlier as its chain has flops. The project's scan shift checks
 flushed all eight chains on that netlist with the staggered clocks below,
@@ -449,11 +454,11 @@ supported.
 
 In capture ``scan_en`` is low, and every clock gate follows its enable as the
 loaded state sets it. A flop behind a closed gate keeps its loaded value. The
-gates of the line engines are new in release 2.0, so its capture results
-differ from those of releases 1.0 and 1.1, and test patterns must be generated
-for the netlist of the release that you test. The enables come from scan
-flops, configuration flops and synchronizers, so a pattern can open or close
-any gate (*Ruidoso-IWF specification*, section Clock gates).
+gates of the line engines are new in release 2.0, so capture results from
+release 2.0 on differ from those of releases 1.0 and 1.1, and test patterns
+must be generated for the netlist of the release that you test. The enables
+come from scan flops, configuration flops and synchronizers, so a pattern can
+open or close any gate (*Ruidoso-IWF specification*, section Clock gates).
 
 Constraints
 -----------
@@ -529,7 +534,7 @@ The core grid is a TopMetal1 and TopMetal2 mesh joined to a core ring, and
 only the five core pairs feed it. Bond every ``VDD`` and ``VSS`` pad, because
 the IR figures below assume all five pairs.
 
-Release 2.0 draws 40.0 mW at the testbench's sustained workload in sign-off's
+Release 3.0 draws 40.3 mW at the testbench's sustained workload in sign-off's
 power check, within the 60 mW that the specification sets. Releases 1.0 and
 1.1 draw 86.58 mW at the same workload, because most of their flops take a
 clock edge in every core cycle (run record *Power at the sustained workload,
@@ -552,36 +557,36 @@ rate, and checks 1.25 times that power against 2%.
      - ``VSS``
      - Run
    * - Full load, the workload
-     - 40.0 mW
-     - 0.265%
-     - 0.251%
+     - 40.3 mW
+     - 0.270%
+     - 0.254%
      - Sign-off
    * - Shift group 0 alone, at 1.25 times
-     - 49.1 mW
-     - 0.389%
-     - 0.373%
+     - 50.5 mW
+     - 0.416%
+     - 0.393%
      - Shift IR check
    * - Shift group 1 alone, at 1.25 times
-     - 72.0 mW
-     - 0.464%
-     - 0.468%
+     - 75.8 mW
+     - 0.416%
+     - 0.375%
      - Shift IR check
    * - Shift group 2 alone, at 1.25 times
-     - 68.6 mW
-     - 0.458%
-     - 0.418%
+     - 72.4 mW
+     - 0.535%
+     - 0.482%
      - Shift IR check
    * - Shift group 3 alone, at 1.25 times
-     - 2.9 mW
-     - 0.057%
-     - 0.057%
+     - 2.8 mW
+     - 0.064%
+     - 0.066%
      - Shift IR check
 
 Every figure comes from the sign-off run and the shift IR check of the release
-2.0 build. Each drop is measured from the core pads to the cells. At 1.25
-times the full-load power the die's own drop is 1.25 × 0.265% = 0.33% of
+3.0 build. Each drop is measured from the core pads to the cells. At 1.25
+times the full-load power the die's own drop is 1.25 × 0.270% = 0.34% of
 ``VDD``. The drops of the die, the package, the bond wires and the board add,
-so those outside the die must stay within about 1.67% at that power. The
+so those outside the die must stay within about 1.66% at that power. The
 figures of releases 1.0 and 1.1 stand in their own hand-off packages.
 
 Keep-out
@@ -618,7 +623,7 @@ module::
 
 The monitor must then bring enough Activ and Metal1 to Metal5 over the
 keep-out, evenly spread, for that window to reach 25% again on each layer. On
-the release 2.0 layout the kit's density deck passes with the cell in place.
+the release 3.0 layout the kit's density deck passes with the cell in place.
 The density of that window alone, with and without the cell, is not reported
 for this layout, so run the density deck on the die with the monitor in
 place.
@@ -844,7 +849,7 @@ Netlists and parasitics
 
 ``ruidoso_physical.v`` holds every instance of the layout. ``ruidoso.v`` leaves
 out the cells that have no logic: row fill, antenna diodes, bond pads, pad ring
-fill and the corner cells (162,686 instances of 13 cells). The supply pads stay
+fill and the corner cells (160,808 instances of 13 cells). The supply pads stay
 in both, because they carry the die's supply ports. The layout has no decap
 cells.
 
@@ -923,6 +928,11 @@ output, the group of each scan clock, the two test control pins and the reset,
 which reaches every flop directly in test mode. ``make pinout`` renews the
 committed tables after a layout change.
 
+In the release 3.0 package, ``pinout.csv`` leaves the test use of pads 5 and 8
+(scan in 1 and 2) blank, because the generator follows only buffers from a pad
+and repair put a pair of inverters on those two nets. The committed tables
+give both, and the pinout check compares the order of the pads alone.
+
 Static IR drop
 ~~~~~~~~~~~~~~
 
@@ -930,12 +940,12 @@ The drop is solved for each case at the typical corner at 1.25 times its power,
 with the core grid fed only at the five core pad pairs through the pad row's
 rails, and held to 2% on each rail. Full load takes the power of each instance
 at the testbench's sustained workload, as the sign-off power check lists it
-(40.0 mW, of which the core grid carries 38.6 mW). Each shift group toggles its
+(40.3 mW, of which the core grid carries 38.8 mW). Each shift group toggles its
 own flops at 50% data activity as if clocked at 100 MHz, with the other groups
 idle. Each map shows the largest drop in every 5 µm square, with the worst pin
 circled.
 
-.. list-table:: Static drop of the release 2.0 layout, at 1.25 times the power
+.. list-table:: Static drop of the release 3.0 layout, at 1.25 times the power
    :header-rows: 1
    :widths: 22 14 16 16 32
 
@@ -945,33 +955,33 @@ circled.
      - ``VSS`` (mV, %)
      - Worst place, ``VDD`` and ``VSS`` (µm)
    * - Full load
-     - 48.2
-     - 3.90, 0.33
-     - 4.21, 0.35
-     - (1566, 1675), (1565, 1671)
+     - 48.5
+     - 4.08, 0.34
+     - 4.50, 0.38
+     - (1572, 1667), (1565, 1671)
    * - Shift group 0
-     - 49.1
-     - 4.67, 0.39
-     - 4.47, 0.37
-     - (1592, 971), (1584, 975)
+     - 50.5
+     - 5.00, 0.42
+     - 4.72, 0.39
+     - (1553, 941), (1563, 1081)
    * - Shift group 1
-     - 72.0
-     - 5.57, 0.46
-     - 5.61, 0.47
-     - (1412, 2529), (1563, 2487)
+     - 75.8
+     - 4.99, 0.42
+     - 4.50, 0.38
+     - (2121, 1674), (1570, 1678)
    * - Shift group 2
-     - 68.6
-     - 5.50, 0.46
-     - 5.01, 0.42
-     - (2123, 1818), (2141, 1799)
+     - 72.4
+     - 6.42, 0.54
+     - 5.78, 0.48
+     - (816, 1916), (1317, 2668)
    * - Shift group 3
-     - 2.9
-     - 0.69, 0.06
-     - 0.68, 0.06
-     - (2699, 1531), (2745, 1444)
+     - 2.8
+     - 0.77, 0.06
+     - 0.79, 0.07
+     - (2634, 2468), (2602, 2457)
 
 The sign-off drop check on the same layout feeds the grid at the bond pads
-themselves and gives 0.265% (3.18 mV) on ``VDD`` and 0.251% (3.01 mV) on
+themselves and gives 0.270% (3.24 mV) on ``VDD`` and 0.254% (3.05 mV) on
 ``VSS`` at the unscaled workload power. The SRAMs and the keep-out carry no
 standard cells and stay blank in the maps.
 
@@ -1008,17 +1018,17 @@ fails.
        (*Ruidoso-IWF specification*, section Pads), in that order
      - Two RMII pads exchanged
 
-On the release 2.0 layout, with the sign-off run of the same build, all four
+On the release 3.0 layout, with the sign-off run of the same build, all four
 checks passed. The core netlist was proved equal to the core's RTL, both
 netlists of the die were proved equal to the RTL with it, and the pinout check
 found the 79 pads in the specification's order. The 18 slack figures were all
-within 2.5 ps of the sign-off report, for example 0.4373 ns of setup in
-``func`` at the slow corner against 0.4378 ns and 0.0953 ns of hold at the
-fast corner against 0.0953 ns. The four self-tests were not run on the release
-2.0 build. They were last run on the layout of commit 9edb0bb, where they took
+within 2 ps of the sign-off report, for example 0.2910 ns of setup in
+``func`` at the slow corner against 0.2929 ns and 0.0923 ns of hold at the
+fast corner against 0.0922 ns. The four self-tests were not run on the release
+3.0 build. They were last run on the layout of commit 9edb0bb, where they took
 105 s.
 
-.. list-table:: Routed netlist of the release 2.0 layout, and the model's difference from it, derated, in ns
+.. list-table:: Routed netlist of the release 3.0 layout, and the model's difference from it, derated, in ns
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -1027,33 +1037,33 @@ fast corner against 0.0953 ns. The four self-tests were not run on the release
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``e1_tx_data[0]`` clock to output, late
-     - 8.487, 0.000
-     - 5.295, +0.001
-     - 3.651, +0.001
+     - 8.790, 0.000
+     - 5.449, +0.001
+     - 3.735, +0.001
    * - ``e1_tx_data[0]`` clock to output, early
-     - 7.435, -0.007
-     - 4.456, 0.000
-     - 2.978, 0.000
+     - 7.752, -0.007
+     - 4.630, 0.000
+     - 3.073, 0.000
    * - ``e1_tx_clk`` clock to output, late
-     - 8.496, 0.000
-     - 5.313, 0.000
-     - 3.665, 0.000
+     - 8.510, 0.000
+     - 5.334, 0.000
+     - 3.697, 0.000
    * - ``e1_tx_clk`` clock to output, early
-     - 7.283, -0.006
-     - 4.373, 0.000
-     - 2.935, 0.000
+     - 7.289, -0.006
+     - 4.388, 0.000
+     - 2.962, 0.000
    * - ``rmii_rxd[0]`` setup slack
-     - 17.109, -0.007
-     - 17.963, 0.000
-     - 18.469, 0.000
+     - 16.896, -0.008
+     - 17.845, 0.000
+     - 18.398, 0.000
    * - ``rmii_rxd[0]`` hold slack
-     - 1.072, 0.000
-     - 0.652, 0.000
-     - 0.435, 0.000
+     - 1.144, 0.000
+     - 0.679, 0.000
+     - 0.445, 0.000
    * - ``core_clk`` minimum period
-     - 8.129, 0.000
-     - 4.977, 0.000
-     - 3.216, 0.000
+     - 8.275, 0.000
+     - 5.048, 0.000
+     - 3.370, 0.000
 
 The check gives both netlists the same board constraints: the functional clocks
 and uncertainties, test mode and scan enable held low, an ``sg13g2_buf_8``
@@ -1090,8 +1100,10 @@ Building
 flops and power grid, global placement with chain stitching, and detailed
 placement. ``make final`` adds the clock trees, global and detailed routing
 with a repair round on the extracted wires, fill, the seal ring and the GDS.
-``make handoff`` then writes the views above in about 3 minutes, and ``make
-check_handoff`` checks them against a sign-off run of the same layout. ``make
+``make handoff`` then writes the views above, and ``make check_handoff``
+checks them against a sign-off run of the same layout. The two took 149 s
+together on the release 3.0 build, whose sign-off run had already written the
+slow and fast parasitics. ``make
 views`` and ``make check_views`` write and check the timing models alone.
 ``make ci`` runs the functional checks, the flow through global placement, the
 floorplan check, equivalence, the early sign-off, the scan flush, the reset
@@ -1121,7 +1133,7 @@ Your host software must keep to these limits:
 Not signed off
 --------------
 
-The design is not signed off. The sign-off of the release 2.0 layout ends
+The design is not signed off. The sign-off of the release 3.0 layout ends
 ``SIGNOFF OPEN`` with one item failing, and the open items stand in the
 sign-off's list of pending misses:
 
@@ -1129,15 +1141,15 @@ sign-off's list of pending misses:
   each net's pin lies on its bond pad's TopMetal2 at the die edge. The nets
   have no wire above Metal5. The project's signal layer check stands in for
   this item: it reads every signal wire and via of the final layout and finds
-  none above Metal5 on the release 2.0 layout. The item is a fault of
+  none above Metal5 on the release 3.0 layout. The item is a fault of
   the check, and nothing is signed off while it stands.
 * The testbench misses the sign-off's 40 s budget. Its eleven runs simulate
-  35.2 ms of chip time and took 338 s together in the sign-off of the release
-  2.0 layout, where all eleven pass on the RTL, and in the gatesim check on
+  35.75 ms of chip time and took 209 s together in the sign-off of the release
+  3.0 layout, where all eleven pass on the RTL, and in the gatesim check on
   the synthesized and the final netlist from four starts each, 88 runs in
   all.
 
-The kit's extra DRC decks are not run. On the release 2.0 layout the main and
+The kit's extra DRC decks are not run. On the release 3.0 layout the main and
 density decks pass with no marker, and LVS passes 25 of 25 items. No run with
 the release bars was made on this layout. On release 1.0 that run ended
 ``SIGNOFF FAIL`` on the routing item alone, since a release allows no open
