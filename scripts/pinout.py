@@ -87,7 +87,8 @@ def read_def(path):
                         pin_net[pin] = name
     if die is None or not components:
         sys.exit("pinout: ERROR %s has no die area or no pads" % path)
-    # Gather the pins that each pad reaches, through the buffers that repair put on its net
+    # Gather the pins that each pad reaches, through the buffers, delay cells and inverter pairs that
+    # repair put on its net
     reached = {}
     for instance, net in pad_nets.items():
         pins = []
@@ -100,6 +101,8 @@ def read_def(path):
                 pins.append((other, pin))
                 if re.match(r"sg13g2_(buf|dlygate)", masters.get(other, "")) and pin == "A":
                     nets.append(pin_net.get((other, "X")))
+                if re.match(r"sg13g2_inv_", masters.get(other, "")) and pin == "A":
+                    nets.append(pin_net.get((other, "Y")))
         reached[instance] = pins
     return die, components, directions, port_of_pad, reached
 
