@@ -928,10 +928,13 @@ output, the group of each scan clock, the two test control pins and the reset,
 which reaches every flop directly in test mode. ``make pinout`` renews the
 committed tables after a layout change.
 
-In the release 3.0 package, ``pinout.csv`` leaves the test use of pads 5 and 8
-(scan in 1 and 2) blank, because the generator follows only buffers from a pad
-and repair put a pair of inverters on those two nets. The committed tables
-give both, and the pinout check compares the order of the pads alone.
+The package of the release 3.0 run, built at commit ``db90d52``, leaves the
+test use of pads 5 and 8 (scan in 1 and 2) blank in its ``pinout.csv``,
+because the generator then followed only buffers from a pad and repair put a
+pair of inverters on those two nets. The generator now follows inverters too,
+and on the release layout it gives the committed tables exactly. Take the
+test use from the committed tables. The pinout check compares the order of
+the pads alone, so it did not see the blank entries.
 
 Static IR drop
 ~~~~~~~~~~~~~~
