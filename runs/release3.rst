@@ -405,6 +405,11 @@ Unchecked
 - No capture patterns exist, so capture coverage with the spares present is not measured.
 - The extra DRC run read the freeze build's GDS file, not the release build's own file; the two have
   the same layer digest.
+- The release run's hand-off ``pinout.csv`` leaves the scan-in use of pads 5 and 8 blank, because
+  the generator did not follow the inverter pairs that repair put on those nets, and the pinout
+  check compares only the order of the pads. The generator was fixed after the run (commit
+  ``dfbe354``), and on the release layout it now gives the committed pinout exactly. The hand-off
+  package was not built again.
 - ``make ci`` on commit ``d2c8672`` took 2,480 s, against the 20-minute aim, while the release run
   shared the machine, and its mutants check alone took most of that.
 
