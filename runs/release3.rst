@@ -411,7 +411,8 @@ Unchecked
   ``dfbe354``), and on the release layout it now gives the committed pinout exactly. The hand-off
   package was not built again.
 - ``make ci`` on commit ``d2c8672`` took 2,480 s, against the 20-minute aim, while the release run
-  shared the machine, and its mutants check alone took most of that.
+  shared the machine. On commit ``ca56f3d`` with the machine to itself, ``.ci/run`` passed all 13
+  steps in 713 s.
 
 Tables
 ------

@@ -52,8 +52,8 @@ was not run, and would fail on that row as release 1.0's did. Open, besides that
   R18 (section Release 3.0 of the review table).
 - No capture patterns were generated for any release.
 
-`.ci/run` on a clean clone of `d2c8672`, with an empty home folder, passed all 13 steps in 2,480 s
-while the release run shared the machine.
+`.ci/run` on a clean clone of `ca56f3d`, with an empty home folder, passed all 13 steps in 713 s
+on 15 cores (2,480 s on `d2c8672` while the release run shared the machine).
 
 Release 2.0 builds from commit `e0eaf49` (`make final`, `make signoff`, `make handoff
 check_handoff`), and releases 1.0 and 1.1 from commit `e5917c3` (`make final`, then `make eco1`).
@@ -177,7 +177,6 @@ Closed in release 3.0:
 Open (each with its figure in `signoff/pending`, the review table or the run records): the
 routing check's layer item (a tool item), the bench time, the pool's worst alignment at 2 ms,
 the four mutant survivors, review findings R1, R2, R5 to R8, R17 and R18, and capture patterns.
-`make ci` misses its 20-minute aim, mostly in the mutants check.
 
 ## Using the repository
 
