@@ -19,7 +19,13 @@ derives. All eleven testbench runs pass on it in the sign-off of the release 1.0
 layout (run record *Closure and release 1.0*), with 98.46% line and 97.57%
 branch coverage. Release 1.1 adds three gates to that layout by an ECO, so
 that counter 123 also counts the register requests that the configuration
-unit drops (run record *ECO 1 and release 1.1*).
+unit drops (run record *ECO 1 and release 1.1*). Release 2.0 adds clock gates
+(section Clock gates). Release 3.0 resets the receive line synchronizer's
+clock bit and edge flop high (section Line sampling after a reset, RTL frozen
+at commit ``d9cd481``) and carries spare cells for changes in the metal layers
+(section Spare cells). It synthesizes to 64,898 cells, of which 17,759 are
+registers, and all eleven runs pass on it in the sign-off of its layout (run
+record *Release 3.0*).
 
 What you can see at the pins, the registers and the counters is specified in
 *Ruidoso-IWF interface*, and a testbench is written from that document. This
