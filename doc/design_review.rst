@@ -735,3 +735,14 @@ from release 2.0 that this release closes come first.
      - The integration notes now require the whole sign-off run and every
        project check.
      - ``make signoff`` on the change
+   * - R20
+     - The pool writer can wait on the free list while it returns an aborted
+       frame's chain, at about four cycles a block. In a scratch run with
+       long aborts on fifteen links, link 8's close waited 1,131 cycles,
+       while the specification's round of at most 240 cycles is what keeps
+       an engine from overrunning its word (one byte every 320 cycles).
+     - medium
+     - Open. Found while looking for a test of mutant survivor 91, outside
+       the review. No run receives on one link while many others abort long
+       frames, so whether an engine can lose a word is not known.
+     - Open. Needs a bench run of that case
