@@ -571,7 +571,8 @@ the resequencer's release path, one behind a line engine's clock gate and one
 on the RMII clock, a spare flop's clock and reset taken in a metal-only
 change, the scan chains and the capture mode with spares present, and each
 reset released with the line clock high. Its findings are R1 to R19. The rows
-from release 2.0 that this release closes come first.
+from release 2.0 that this release closes come first, and R20, the
+project's own, was found after the review.
 
 .. list-table::
    :header-rows: 1

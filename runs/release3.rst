@@ -401,7 +401,12 @@ Unchecked
 
 - No trial metal-only change was made or timed, so the reach and the checks of a change are planned
   and not exercised. The spare check does not yet take a list of used spares.
-- Survivors 91 and 94 have neither a proof nor a test. Survivor 91's test is described above.
+- Survivors 91 and 94 have neither a proof nor a test. A scratch bench run with long aborts on the
+  other fifteen links held link 8's close back 1,131 cycles at most, short of the 1,600 or so that
+  survivor 91 needs at the fastest specified line rate, so no bench run was found that catches it.
+  The same run showed that the pool writer can wait far longer than the specification's 240-cycle
+  round while it returns aborted chains; whether a receiving engine can then lose a word is not
+  tested (review table, R20).
 - No capture patterns exist, so capture coverage with the spares present is not measured.
 - The extra DRC run read the freeze build's GDS file, not the release build's own file; the two have
   the same layer digest.

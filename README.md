@@ -49,7 +49,9 @@ was not run, and would fail on that row as release 1.0's did. Open, besides that
   word, 9 shows at the link queues' outputs but no pin-level test was found, and the miters of 91
   and 94 gave no answer (run record *Mutant survivors*).
 - Review findings R1 (no trial metal-only change timed in sign-off) and R2, R5 to R8, R17 and
-  R18 (section Release 3.0 of the review table).
+  R18 (section Release 3.0 of the review table), and R20: the pool writer can stall over 1,100
+  cycles while it returns aborted chains, longer than the 240-cycle round that keeps a receiving
+  engine from overrunning its word, and no run tests that case.
 - No capture patterns were generated for any release.
 
 `.ci/run` on a clean clone of `ca56f3d`, with an empty home folder, passed all 13 steps in 713 s
@@ -176,7 +178,8 @@ Closed in release 3.0:
 
 Open (each with its figure in `signoff/pending`, the review table or the run records): the
 routing check's layer item (a tool item), the bench time, the pool's worst alignment at 2 ms,
-the four mutant survivors, review findings R1, R2, R5 to R8, R17 and R18, and capture patterns.
+the four mutant survivors, review findings R1, R2, R5 to R8, R17, R18 and R20, and capture
+patterns.
 
 ## Using the repository
 
