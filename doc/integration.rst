@@ -176,8 +176,10 @@ Clocks
      - 31
      - 2.048 MHz
      - Output, high for 28 core cycles and low for 29. Every
-       ``e1_tx_data`` pin changes within 2.5 ns of its rising edge, and the
-       line interface samples on its falling edge.
+       ``e1_tx_data`` pin changes within 2.5 ns of its rising edge, except
+       that a datapath reset sets it to 1 at once, inside the bit and any
+       frame that the reset cuts. The line interface samples on its falling
+       edge.
 
 ``core_clk`` and ``rmii_ref_clk`` meet only in the two FIFOs between the
 domains and in the reset synchronizers, so you need no phase relation between
@@ -307,7 +309,8 @@ with its routed parasitics, and the insertion delays are counted from that mux.
 After a chip reset every link is disabled, and your host software enables
 links and bundles with register writes. A register request is taken in the
 first cycle after the reset, provided that ``rmii_crs_dv`` is low at the first
-two ``rmii_ref_clk`` edges after the release. A frame already under way on
+five ``rmii_ref_clk`` edges after the release (two or three for the reset
+synchronizer, then two samples). A frame already under way on
 RMII when the reset ends is ignored whole.
 
 The host can also reset the datapath alone with the settings kept, the RMII
@@ -1131,7 +1134,7 @@ Your host software must keep to these limits:
   fragments. For a larger delay or longer fragments, write the value that the
   loss timer rule of *Ruidoso-IWF interface*, section Lossless region, gives.
 * Keep at most four register requests without a reply. A fifth is dropped
-  with no reply and no count while four replies wait.
+  with no reply while four replies wait, and counted only in counter 123.
 
 Not signed off
 --------------

@@ -53,8 +53,10 @@ Ports
    * - ``e1_tx_data[15:0]``
      - out
      - ``e1_tx_clk``
-     - Transmit data, changing with the rising edge of ``e1_tx_clk``. In
-       test mode bits 0 to 7 are the scan outputs of chains 0 to 7.
+     - Transmit data, changing with the rising edge of ``e1_tx_clk``, except
+       that a datapath reset sets it to 1 at once, inside the bit and any
+       frame that the reset cuts. In test mode bits 0 to 7 are the scan
+       outputs of chains 0 to 7.
    * - ``e1_tx_clk``
      - out
      - ``core_clk``
@@ -240,7 +242,9 @@ bundle number above 7 in a relay frame, is dropped and counted in 123.
 
 The tag of a register request is returned unchanged in its reply, and
 requests are executed in the order received. The configuration unit holds
-up to four replies that wait for the egress. A request that arrives while four
+up to four replies that wait for the egress. A reply waits until the egress
+has written its last byte, about 16 bytes before its frame ends on RMII, so
+the reply being sent counts among the four. A request that arrives while four
 replies wait is dropped with no effect and no reply, and is counted in 123,
 so keep at most four requests without a reply. A reply and an Ethernet packet take turns
 at the egress, so with long packets in the queue each reply waits for one
@@ -252,7 +256,9 @@ Registers
 
 Addresses are byte addresses of 32-bit registers. Reads of unused or
 unaligned addresses return 0, and writes to them or to read-only registers are
-ignored. Write-only registers read 0.
+ignored. Write-only registers read 0. Bits outside the listed fields read 0,
+and every field of a RW register other than ``CONTROL`` reads back as
+written.
 
 .. list-table::
    :header-rows: 1
@@ -429,6 +435,9 @@ The chip cuts the packet with its PPP protocol field in front. Every fragment
 carries ``frag_size`` bytes of it except the last, which carries the rest. A
 ``frag_size`` below 8 acts as 8 and one above 244 as 244. Fragment size and
 sequence format take effect from the next packet that the chip begins to cut.
+The numbering goes on, modulo the new space. The next number is counted in the
+old space, so a bundle that changes to 24 bits after number 4095 goes on from
+0.
 A bundle reset restarts the numbering at 0 with the next packet, and a packet
 already begun keeps its numbers. Packets that the host relays to a bundle
 (opcode ``0x11``) take numbers from the same space, and frames relayed to a
@@ -486,8 +495,8 @@ must accept every order.
    * - Egress
      - Complete packets, control frames and register replies
      - A reply and a queue entry alternate while both wait. Packets of one
-       bundle leave in sequence order, and packets of different bundles in the
-       order in which they complete.
+       bundle leave in sequence order between two returns to learning, and
+       packets of different bundles in the order in which they complete.
    * - Counters
      - An event and a read of the same counter
      - A read returns the count without the events still pending for that
@@ -545,7 +554,8 @@ Resets
 ------
 
 Each reset stops the logic behind its ports, and no port accepts a transfer
-while that logic is in reset. Nothing that a reset discards is counted.
+while that logic is in reset. Nothing that a reset discards is counted, except
+as the RMII row states.
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +569,8 @@ while that logic is in reset. Nothing that a reset discards is counted.
        ``rmii_tx_en`` at 0. About 512
        core cycles after the release ``STATUS`` bit 16 reads 1.
    * - Datapath (``CONTROL.datapath_reset``)
-     - The settings are kept and the counters are cleared. Every frame and
+     - The settings are kept and the counters are cleared, the counts of the
+       write that starts it included. Every frame and
        packet inside the chip is lost, and the RMII domain is reset with the
        datapath. A transmit frame in progress is cut and its pin goes to 1,
        while ``e1_tx_clk`` runs on. After the reset every enabled link sends
@@ -567,16 +578,21 @@ while that logic is in reset. Nothing that a reset discards is counted.
        end with an abort.
        Every bundle learns its expected number again, and transmit numbering
        restarts at 0. Replies already queued, and the reply to the write that
-       started the reset, are sent after it. ``CONTROL.datapath_reset`` reads
-       1 until the pool and the counters are initialized.
+       started the reset, are sent after it. A reply leaving on RMII when the
+       reset starts is cut, and may be sent again whole after it.
+       ``CONTROL.datapath_reset`` reads 1 until the pool and the counters are
+       initialized.
    * - RMII (``CONTROL.rmii_reset``)
-     - A frame leaving on RMII is cut and its packet is lost, although it was
-       counted as delivered (96 + b). A frame arriving on RMII is lost,
-       register requests in it included. The reply to the write that started
-       the reset leaves after it, but a reply to an earlier request that is
-       being sent when the reset starts is lost with its frame. Send the
-       reset write with no other request outstanding. ``CONTROL.rmii_reset``
-       reads 1 until the core ends of the FIFOs are open again.
+     - The frame leaving on RMII is cut, and the one that the egress has
+       begun behind it is dropped too. Their packets are lost, although
+       counted as delivered (96 + b), and a reply among them is lost as well.
+       The cut frame is counted as sent (125) if the egress had written its
+       last byte. A frame arriving on RMII is lost, register requests in it
+       included. The reply to the write that started the reset leaves after
+       it. Send the reset write with no other request outstanding, so that
+       no other reply is lost.
+       ``CONTROL.rmii_reset`` reads 1 until the core ends of the FIFOs are
+       open again.
    * - Link (``LINK_RESET`` bit l)
      - A receive frame in progress is dropped. A transmit frame in progress
        ends with an abort, followed by flags, and the fragments queued for the
@@ -600,8 +616,14 @@ would at any time, with these limits:
 * An RMII frame is received only if ``rmii_crs_dv`` is low at the first two
   ``rmii_ref_clk`` edges after the reset ends. A frame whose ``rmii_crs_dv``
   is already high then, or that was under way in the reset, is ignored whole
-  and not counted, because the chip cannot tell where it began.
+  and not counted, because the chip cannot tell where it began. After a chip
+  reset the RMII side's reset ends two or three ``rmii_ref_clk`` edges after
+  ``rst_n`` rises.
 * A register request is executed if its frame is received by that rule.
+
+A datapath or RMII reset has ended before the reply to the write that started
+it begins on RMII, so a frame that starts after that is received, and one that
+starts between the write and its reply may be lost.
 
 Lossless region
 ---------------
@@ -632,7 +654,9 @@ derives the region in its section Sizes and margins.
        64
    * - Loss timer
      - (``BUNDLE_TIMER`` − 1) × 8.77 µs ≥ Δ + (F + 13) × 8 × 1.2 / 2,048 ms
-       for each bundle
+       for each bundle. A member that lags by more than the loss timer can
+       look like a restarted peer, so the bundle can learn again and a late
+       packet leave after later ones.
      - 373, the reset value, for 2 ms at 256-byte fragments
    * - Transmit staging
      - s(P_max) + Σ max(0, β − n·Q) ≤ 2,048 bytes, each VLAN shaped to its

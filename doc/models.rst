@@ -304,7 +304,8 @@ The models had to settle the following, and the RTL does the same.
   reject while it is full, so the reject and the resynchronization flag are
   never separated.
 * A fragment beyond the window is held in stage 2, and forces losses until it
-  fits. With an empty window the bundle learns again instead.
+  fits. If it still lies beyond once the window is empty, the bundle learns
+  again instead.
 * A bundle reset walks the window one slot per turn of the bundle and one step
   more, so the job that drops the partial packet never shares a cycle with a
   freed slot.

@@ -145,7 +145,8 @@ the bundle's expected number. A stored fragment is released, and so is one
 that ingest writes into that slot in the same cycle. An empty slot is declared
 lost (80 + b) when every enabled member link is ahead, when the loss timer
 has expired, or while a fragment beyond the window is held. Otherwise the
-bundle waits. Each release or loss adds one to the expected number, modulo
+bundle waits. With no enabled member link the bundle waits for the loss
+timer. Each release or loss adds one to the expected number, modulo
 2\ :sup:`12` or 2\ :sup:`24`, and clears the ahead flag of every link whose
 last stored number had that slot.
 
@@ -162,13 +163,16 @@ gap keep their pool blocks until then, so a gap of N numbers can hold them for
 N periods.
 
 After every reset a bundle is learning, and its first fragment sets the
-expected number. A bundle returns to learning, with one fragment counted lost
+expected number. That fragment is also the newest number, and its link the
+newest link. A bundle returns to learning, with one fragment counted lost
 (80 + b), once its window is empty and one of three things has happened:
 
 * The link that delivered the newest number delivered one before the expected
   number. Only a peer that restarted its numbering does this.
 * A fragment beyond the window is held. This follows an outage of more than
-  ``WINDOW`` fragments.
+  ``WINDOW`` fragments. A held fragment that fits once the last stored
+  fragment is released is stored, and the bundle learns again only if it
+  still lies beyond.
 * A run of old fragments has lasted a whole loss-timer period, and another
   old fragment arrives after it. This follows a peer that restarted its
   numbering and sends only on links other than the newest one.
@@ -189,7 +193,9 @@ a packet, and the fragments after it are linked to its chain until one with
 the E bit closes it. The packet then joins the egress queue (96 + b). A lost
 fragment drops the packet in progress, or the next one if none is in
 progress, and counts it once in 104 + b. Fragments are then freed up to the
-next fragment with the E bit, or the next one with the B bit. A B fragment
+next fragment with the E bit, or the next one with the B bit. A further loss
+while fragments are being freed adds no count, and a fragment without B
+outside a packet counts one. A B fragment
 that arrives while a packet is in progress drops that packet as well. Control
 frames join the egress queue as they come.
 
@@ -701,6 +707,8 @@ Transmit pin spread
 
 Every transmit engine's output, and the ``e1_tx_clk`` output of ``tx_clock``,
 is a flop on ``core_clk`` that changes on the same edge, once in 57 cycles.
+Only a chip or datapath reset moves the data pins at another time, to 1, and
+the far end then sees an abort whichever value it samples.
 Each is placed by its pad, and all seventeen pads are the same output cell with
 the same 10 pF load. The constraints hold every data pin within 2.5 ns of the
 clock pin, so the seventeen pins switch within 5 ns. Of each 2.5 ns the clock
