@@ -649,9 +649,11 @@ derives the region in its section Sizes and margins.
        need 407 blocks when the far end starts the late link's fragment
        first in every round, and lie outside.
    * - Receive window
-     - (n − 1)·(256·Δ / F̄ + 1) < ``WINDOW`` for each bundle
-     - One 16-link bundle at 2 ms, average fragment 160 bytes at ``WINDOW``
-       64
+     - (n − 1)·⌊(256·Δ + 1.2·(F + 13)) / (F\ :sub:`min` + h)⌋ +
+       ⌊256·Δ / (F\ :sub:`min` + h)⌋ < ``WINDOW`` for each bundle
+     - One 16-link bundle at 1 ms with 64-byte fragments, 24-bit numbers and
+       FCS-32 at ``WINDOW`` 64. At 2 ms the same bundle needs every fragment
+       to carry 154 bytes or more.
    * - Loss timer
      - (``BUNDLE_TIMER`` − 1) × 8.77 µs ≥ Δ + (F + 13) × 8 × 1.2 / 2,048 ms
        for each bundle. A member that lags by more than the loss timer can
@@ -668,8 +670,11 @@ derives the region in its section Sizes and margins.
      -
 
 Here n is the number of member links, Δ the delay in milliseconds between the
-earliest and the latest member, F the largest fragment, F̄ the average fragment
-of the other links, P the IP length of the largest packet and
+earliest and the latest member, F the largest fragment, F\ :sub:`min` the
+smallest and h the bytes that frame a fragment on the line (13 with 24-bit
+numbers and FCS-32, 2 fewer for each of 12-bit numbers and FCS-16). The
+window condition holds for a far end that numbers fragments in the order in
+which it starts to send them. P is the IP length of the largest packet and
 s(P) = 32·⌈(P + 6)/32⌉ its size in staging. β is the most that the host lets
 be outstanding on a VLAN, sent but not yet on the line, each packet counted as
 s(P). Q is the fragment data that a full member queue holds, which depends on

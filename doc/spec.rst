@@ -564,23 +564,60 @@ most 1.8 ms of delay, as the table shows.
 Resequencer window
 ~~~~~~~~~~~~~~~~~~
 
-A fragment's number may lead the expected number by as many fragments as the
-other links complete while the expected one is late. With an average fragment
-of F̄ bytes on the other links that is at most
+The far end numbers its fragments in the order in which it starts to send
+them (RFC 1990). Take the expected fragment E of a bundle, whose link the
+other member links lead by at most Δ, and let L\ :sub:`E` be the line time of
+E. A fragment that arrives before E with a higher number started after E and
+ended less than Δ + L\ :sub:`E` after E started. Its lead on E counts every
+fragment that the bundle's links started in between, including those that
+arrive after E, such as the later fragments on the link of E. If no fragment
+on the line is shorter than L\ :sub:`min`, the last fragment to arrive before
+E started at most Δ + L\ :sub:`E` − L\ :sub:`min` after E. Each other link
+starts at most ⌊(Δ + L\ :sub:`E`)/L\ :sub:`min`\ ⌋ fragments in that time,
+and the link of E, whose next fragment starts L\ :sub:`E` after E, at most
+⌊Δ/L\ :sub:`min`\ ⌋.
 
-   D = (n − 1)·(256·Δ / F̄ + 1),
+In bytes of the line, L\ :sub:`E` is at most a = 1.2·(F + 13) for the longest
+fragment F with the worst zero insertion, as for the loss timer below.
+L\ :sub:`min` is at least b = F\ :sub:`min` + h for the shortest fragment
+F\ :sub:`min` without stuffed zeros, where h is the framing of one fragment
+with a single flag. h is 13 bytes with 24-bit numbers and FCS-32, and 2 bytes
+less for each of 12-bit numbers and FCS-16. The lead is therefore at most
 
-where the one counts the round in which the expected fragment started. D must
-stay below WINDOW, or the fragment falls beyond the window and forces the
-expected one to be declared lost. A 16-link bundle at 2 ms with 256-byte
-fragments gives D = 15 × 3 = 45. With the best alignment D is 30, which is why
-a window of 32 looks sufficient, but any mix of lengths breaks it. A bundle of
-1,500-byte packets in 256-byte fragments ends every packet with a 222-byte
-fragment (F̄ = 250), and short packets between the long ones lower F̄ much
-further. WINDOW is therefore 64 or 128 and nothing else. A window of 64 takes
-a 16-link bundle at 2 ms down to F̄ = 512 / (63/15 − 1) = 160 bytes, and 128
-takes it down to 69 bytes. The windows are flops, 8 × WINDOW slots of a valid
-bit and a 9-bit head block, which is 5,120 flops at 64 and 10,240 at 128.
+   D = (n − 1)·⌊(256·Δ + a) / b⌋ + ⌊256·Δ / b⌋.
+
+D must stay below WINDOW, because a fragment WINDOW or more after the expected
+one is held beyond the window and forces the expected one to be declared lost.
+A far end that numbers each fragment up to w milliseconds before it starts it
+widens the count at both ends, so Δ + 2w takes the place of Δ.
+
+A 16-link bundle at 2 ms with 256-byte fragments, 24-bit numbers and FCS-32
+has a = 322.8 and b = 269, which gives D = 15 × ⌊834.8/269⌋ + ⌊512/269⌋ =
+15 × 3 + 1 = 46. A window of 64 allows 63, so the required 2 ms at 256-byte
+fragments is met with a margin of 17 numbers, and the same bundle stays inside
+up to 3.99 ms. At 2 ms a window of 64 holds any mix of fragments of 154 bytes
+or more (b = 167, D = 15 × 4 + 3 = 63), and 128 any mix of 80 bytes or more
+(b = 93, D = 15 × 8 + 5 = 125). An average length cannot stand in for b. In
+the same bundle, fragments of 64 and 256 bytes in turn on the other links
+average 160 bytes but give D = 15 × 10 + 6 = 156. When every other link
+starts a 64-byte fragment just after E, a fragment 77 numbers after E arrives
+before it, even with no stuffed zeros.
+
+The edge for a testbench run is a 16-link bundle at 1 ms with 64-byte
+fragments, 24-bit numbers and FCS-32 (a = 92.4, b = 77,
+D = 15 × 4 + 3 = 63), which needs only 150 pool blocks for the fragments. The
+first phase of the testbench's ``skew`` run lies inside, with D = 46. Its
+second phase lies outside, because its shortest fragment has 46 bytes
+(b = 59, D = 15 × 14 + 8 = 218), so its clean result rests on the order in
+which its far end sends the lengths.
+
+A window of 32 cannot absorb 2 ms. Fragments of 256 bytes with no stuffed
+zeros give D = 15 × 2 + 1 = 31, just inside a window of 32, but one 222-byte
+last fragment of a 1,500-byte packet that ends just before E arrives lets
+every other link start a third fragment and the link of E a second, which
+raises the lead to 47. WINDOW is therefore 64 or 128 and nothing else. The
+windows are flops, 8 × WINDOW slots of a valid bit and a 9-bit head block,
+which is 5,120 flops at 64 and 10,240 at 128.
 
 The loss timer of a bundle must outlast the wait for a late fragment. The wait
 starts when a later fragment is stored, and that fragment started no earlier
