@@ -330,7 +330,8 @@ written.
      - RW
      - [11:0] loss timeout T in units of 1024 core cycles (8.77 µs). The
        expected fragment is declared lost between T − 1 and T units after
-       the bundle began to wait for it (373, 3.26 to 3.27 ms).
+       the bundle began to wait for it (373, 3.26 to 3.27 ms), or at once
+       when T is written below the time already waited.
    * - ``0x1000`` + 4i
      - ``COUNTER`` i
      - RO

@@ -154,7 +154,9 @@ The loss timer counts in units of 1,024 core cycles while the bundle waits
 with an empty expected slot and at least one stored fragment, and it restarts
 at every release or loss. The unit counter runs freely, so with
 ``BUNDLE_TIMER`` set to T the expected fragment is declared lost between T − 1
-and T units after the wait began.
+and T units after the wait began. The timer expires at any count of T or
+more, so a ``BUNDLE_TIMER`` written below the time already waited declares
+the fragment lost at once.
 
 Because the timer restarts at every loss, a gap of several missing numbers is
 cleared one number per timer period while some enabled member link is not
@@ -168,7 +170,8 @@ newest link. A bundle returns to learning, with one fragment counted lost
 (80 + b), once its window is empty and one of three things has happened:
 
 * The link that delivered the newest number delivered one before the expected
-  number. Only a peer that restarted its numbering does this.
+  number. Only a peer that restarted its numbering does this. Fragments stored
+  after it do not cancel the return.
 * A fragment beyond the window is held. This follows an outage of more than
   ``WINDOW`` fragments. A held fragment that fits once the last stored
   fragment is released is stored, and the bundle learns again only if it
@@ -180,7 +183,7 @@ newest link. A bundle returns to learning, with one fragment counted lost
 The run of old fragments starts with the first fragment rejected as old. A
 fragment that is stored, learned or held beyond the window ends it, and so do
 a return to learning and a bundle reset. While the bundle does not wait for a
-missing fragment, the loss timer times the run and stops at T. An end of the
+missing fragment, the loss timer times the run and stops once it reaches T. An end of the
 run wins over the timer in the same cycle, so after a store the next old
 fragment starts a new run and never finds the old one expired. The rule needs
 an old fragment after the whole period, so a single late fragment followed by
