@@ -1376,7 +1376,9 @@ keep-out, in two columns of five rows. Every pin of these macros lies on one
 long edge, so rows are turned in pairs to face each other across a 100 µm
 channel, back to back rows are 40 µm apart, and the top row faces the north
 band. The columns are 140 µm apart to leave room for the wires that cross the
-block, and no cell comes within 30 µm of a macro.
+block, and no cell comes within 30 µm of a macro. Cells enter the gap between
+the columns only where it meets a pin channel, since a cell where it meets a
+back-to-back gap would lie beyond the reach of the spare cells.
 
 .. list-table::
    :header-rows: 1

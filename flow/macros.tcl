@@ -104,8 +104,14 @@ foreach {column row role index} $macro_slots {
 }
 
 # Keep the gap between the columns for the wires that cross the block. The
-# pin channels stay open, because read-data flops can reach into the gap.
+# pin channels stay open, because read-data flops can reach into the gap. A
+# back-to-back gap is closed too: its crossing lies beyond the halos, and a
+# repair buffer put there is out of every spare group's reach.
 for {set row 1} {$row <= 5} {incr row} {
+  set top [expr {$row_y($row) + $height_2p}]
+  if {$row < 5 && [lindex $row_orientations [expr {$row - 1}]] eq "R0"} {
+    set top $row_y([expr {$row + 1}])
+  }
   create_blockage -region [list [expr {$column_x(west) + $width_2p}] $row_y($row) \
-    $column_x(east) [expr {$row_y($row) + $height_2p}]]
+    $column_x(east) $top]
 }
