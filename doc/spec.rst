@@ -1760,7 +1760,11 @@ selected with ``+test=NAME`` and ends in ``BENCH PASS`` or ``BENCH FAIL``.
        second restart returns the bundle to learning through a run of old
        fragments. It also plays a restarted peer that pauses for several
        loss-timer periods after its first new fragments, a lost fragment that
-       arrives late followed by silence, and a store after an expired run.
+       arrives late followed by silence, a store after an expired run, a
+       restart on the newest link while a fragment is still on the other
+       link (stored, or overtaken so that it is lost at once), and
+       ``BUNDLE_TIMER`` written during a wait, below the time already waited
+       and to 30, with the loss timed at the pins.
    * - ``errors``
      - Every receive error on both sides, staging full, and a backed-up
        bundle whose only link is disabled
