@@ -53,6 +53,13 @@ bundle waits with a stored fragment, so every timer setting is covered. The
 peer may restart its numbering once, and the host may reset the bundle once,
 though not both in one run.
 
+The peer may restart while fragments of the old numbering are still on the
+lines, provided that each of them lies in the window, at or after the
+expected number. Until the last of them has arrived, the peer puts at most
+one new fragment on a line (``OVERTAKING_SENDS``). The new numbers start half
+the sequence space after the expected number, so they read as old for as long
+as they can.
+
 A bundle also returns to learning after a run of old fragments. The first old
 fragment that the bundle rejects starts the run, and a store, a learn, a
 fragment beyond the window, a resynchronization or a bundle reset ends it.
@@ -60,9 +67,19 @@ Outside a wait the loss timer times the run, and here too the model lets it
 run out at any moment. An old fragment that arrives after the timer has run
 out marks the bundle for resynchronization, whichever link delivers it, and
 the bundle learns again once its window is empty. A period without arrivals
-never does this. Until the bundle follows a restarted peer, the peer sends at
-most two new fragments before the timer has run out (``PERIOD_SENDS``) and at
-most ``HALF`` − ``WINDOW`` in all.
+never does this. The pending resynchronization, from this rule or from an old
+fragment on the newest link, stands until the bundle learns. A store ends the
+run but leaves it pending. Until the bundle follows a restarted peer, the
+peer puts at most two new fragments on a line before the timer has run out
+(``PERIOD_SENDS``, counted from the restart) and sends at most ``HALF`` −
+``WINDOW`` in all, lost ones included.
+
+The loss timer outlasts the differential delay, and the model holds it to
+that in two places, both during a run of old fragments. The timer never
+declares lost a fragment that is still on a line, and the run is not timed
+out while a fragment sent before the expected one is still on a line. Outside
+a run the timer may still pass a fragment on a line, so late fragments remain
+in the model (see M5).
 
 A checker numbers the fragments in sending order and follows each one (unsent,
 on a line, lost on the line, in the window, released, rejected). The sequence
@@ -99,8 +116,12 @@ sequence space, so the space wraps within a run.
      - Bundle resets in one run
    * - ``PERIOD_SENDS``
      - 2
-     - New fragments of a restarted peer before the loss timer has timed the
-       run of old fragments
+     - New fragments that a restarted peer puts on a line before the loss
+       timer has timed the run of old fragments
+   * - ``OVERTAKING_SENDS``
+     - 1
+     - New fragments that a restarted peer sends while a fragment of the old
+       numbering is still on a line
 
 The checks are:
 
@@ -128,9 +149,13 @@ The checks are:
        peer never restarted. This is asserted when the fragment is rejected,
        because a run of old fragments can also set the pending
        resynchronization.
+   * - Restart on the newest link
+     - The link with the newest number has delivered a fragment of the
+       restarted peer, and the window is empty, but the bundle neither learns
+       nor has a resynchronization pending
    * - Restart
-     - The bundle stores a fragment of a restarted peer under its old
-       numbering
+     - The bundle stores a fragment under the other numbering, a new one
+       under the old numbering or an old one under the new
    * - Deadlock
      - Fragments remain to be sent or delivered and no rule can fire
 
@@ -138,8 +163,9 @@ Covers show that the model reaches the cases it exists for: the expected
 number wrapping while a link is idle, a fragment beyond the window forcing a
 loss, every link ahead of an empty slot, a fragment beyond an empty window
 resynchronizing, the bundle following a restarted peer, a run of old
-fragments returning the bundle to learning, and the bundle learning again
-after a reset. A cover that is never reached fails the run.
+fragments returning the bundle to learning, a fragment stored after the newest
+link has delivered a fragment of the restarted peer, and the bundle learning
+again after a reset. A cover that is never reached fails the run.
 
 Pipeline model
 --------------
@@ -153,8 +179,9 @@ which covers the eight-bundle round robin. The receive engines, the pool
 writer's written flag, the loss timer, the host's bundle reset, reassembly and
 egress are separate rules that can fire between any two edges. A further
 timer rule marks a run of old fragments as expired at any edge in which the
-bundle does not wait. The start of a bundle reset clears the pending
-resynchronization and the run, as in the RTL.
+bundle does not wait. A store ends the run but leaves a pending
+resynchronization standing. Only learning clears it, and the start of a bundle
+reset clears it together with the run, as in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +286,15 @@ What the models leave out
 * The pipeline model's numbers do not wrap (7 fragments in a space of 8),
   which keeps its run within five minutes. With the run of old fragments in
   the model, 8 fragments took 359 s. The message model covers the wrap.
-* A restarted peer whose new numbers read as a number inside the window.
-  Nothing in the fragments tells them from real ones.
+* A restarted peer whose new numbers read as a number inside the window, and
+  a fragment of the old numbering that reads as one inside the new window
+  once the bundle has followed. Nothing in the fragments tells them from real
+  ones. To keep them out, the peer restarts only while every fragment on a
+  line lies in the window at or after the expected number, and lets at most
+  one new fragment overtake an old one on a line. Without the first limit the
+  model stores a fragment under the other numbering at once. A second
+  overtaking fragment uses up the new numbers that the peer needs after the
+  run has been timed, and the model then stops.
 * A restarted peer that sends more than ``HALF`` − ``WINDOW`` − 1 new
   fragments in one loss-timer period. Its new numbers then reach the window
   before the bundle follows. With 12-bit numbers and a window of 64 that is
@@ -272,15 +306,24 @@ What the models leave out
   run that starts during a wait is not timed from its first fragment, because
   the timer counts for the wait and restarts at each release or loss. The
   model lets the timer run out at any moment instead.
+* The loss timer's count and its comparison with ``BUNDLE_TIMER``. Neither
+  model counts the timer. Each lets it run out at any moment at which the
+  RTL could expire it, so the expiry at or above the limit and a limit
+  written below a count already reached are outside both models.
+* A fragment later than the loss timer during a run of old fragments (M5).
 * A bundle reset within one differential delay of the previous learning. The
   bundle may then learn a fragment older than one already delivered and
   deliver a packet out of order.
 * Order across a learning point. Each learning starts a new order, so the
   models check order between two learning points only. A needless return to
-  learning, which costs one lost fragment, therefore breaks no check. Because
-  the timer may run out at any moment, a run left expired also looks like one
-  whose timer has just run out. A message model with the fault of M3 built in
-  (a store that leaves the run expired) still passes.
+  learning, which costs one lost fragment, therefore breaks no check, unless
+  the bundle learns a late fragment in it (M5). Because the timer may run out
+  at any moment, a run left expired also looks like one whose timer has just
+  run out. The pipeline model with the fault of M3 built in (a store that
+  leaves the run expired) still passes. The message model with that fault
+  now stops after 50 steps, because the needless return to learning comes
+  once the window is empty and takes a fragment that the loss timer passed
+  while it was on a line.
 * Configuration changes, link enables and resets other than the bundle reset.
 * How the RTL meets the clock. It measures the distance of a fragment a stage
   before it classifies it, writes the newest number a cycle late and reads
@@ -311,6 +354,8 @@ The models had to settle the following, and the RTL does the same.
   freed slot.
 * The peer keeps its fragments in flight within half the sequence space, as
   every modular comparison requires.
+* A store ends a run of old fragments but leaves a pending resynchronization
+  standing. Only learning clears it (entering learning, or a bundle reset).
 
 Findings
 --------
@@ -354,8 +399,42 @@ Findings
        now wins over the timer, and the assertion ``stale_consistent``
        allows an expired run only while the run lasts. The unit simulation
        failed at all eight alignments of the store against the release turn
-       and now passes at all eight. The models pass with and without the
-       fault (see What the models leave out).
+       and now passes at all eight. The pipeline model passes with and
+       without the fault, and the message model now stops with it (see What
+       the models leave out).
+   * - M4
+     - The peer restarts while a fragment of the old numbering is still on
+       the other link, and its first new fragment arrives on the link with
+       the newest number, which marks the bundle for resynchronization. The
+       old fragment then arrives and is stored. The store cleared the pending
+       resynchronization, so once the window was empty the bundle went on
+       rejecting new fragments, for a whole loss-timer period when they came
+       on the other link.
+     - Message, with the peer restarting while a fragment is on a line
+     - Fixed in the RTL, and in both models a store now leaves the pending
+       resynchronization standing. With the store clearing it, the message
+       model breaks the check Restart on the newest link after 15 steps.
+       While the peer restarted only with empty lines, the model never
+       reached the case and passed with the fault, with this check too.
+       Without the check the fault costs no deadlock, because the peer
+       goes on sending, so the model passes.
+   * - M5
+     - During a run of old fragments, the loss timer passes a fragment that
+       is still on a line, or the run is timed out while a fragment sent
+       before the expected one is still on a line. That fragment arrives
+       after the run has been timed and marks the bundle for
+       resynchronization, which stands until the window is empty. The bundle
+       learns again much later, can take another late fragment as its
+       expected number, and releases it after fragments that it has already
+       released. The model stops there, because its peer keeps within half
+       the sequence space of the expected number.
+     - Message, deadlock after 44 steps once the store no longer cleared the
+       pending resynchronization, with the peer restarting only with empty
+       lines
+     - Left out of the model, and the RTL is unchanged. The case needs a
+       fragment later than the loss timer, which the *Ruidoso-IWF
+       specification*, section Resequencer window, sets above the
+       differential delay and the line time of a fragment.
 
 Most of these cases and covers have a directed test in the testbench. The
 restart on the newest link, the restart on the other link while the newest
@@ -367,15 +446,15 @@ written flag in the first part of ``clocks``, and a bundle reset in service in
 ``resets``. The ``model`` run also plays a restarted peer that sends two new
 fragments and then pauses for several loss-timer periods, during which no
 fragment may be lost, and M3, which it was seen to fail on the resequencer
-from before the fix.
+from before the fix. M4 and M5 have no directed test.
 
 Results
 -------
 
 Both rows are from one run of ``make model`` on the models as they stand, on
-four threads, which took 6 min 42 s in all. Times depend on the load that
-other work puts on the machine. The message model alone took 208 s on a
-busier machine, and the pipeline model alone 180 s.
+four threads, which took 3 min 16 s in all. Times depend on the load that
+other work puts on the machine. The message model alone took 85 s in another
+run, and the pipeline model alone 109 s.
 
 .. list-table::
    :header-rows: 1
@@ -388,11 +467,11 @@ busier machine, and the pipeline model alone 180 s.
      - Time
    * - Message
      - Passes, every cover reached
-     - 19,134,167
-     - 64,454,535
-     - 196 s
+     - 16,261,918
+     - 52,528,038
+     - 82 s
    * - Pipeline
      - Passes, every cover reached
-     - 9,201,622
-     - 48,681,978
-     - 189 s
+     - 9,956,746
+     - 52,457,761
+     - 109 s

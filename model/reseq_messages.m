@@ -10,6 +10,7 @@ const
   LINE_LOSSES: 1;
   RESETS: 1;
   PERIOD_SENDS: 2;
+  OVERTAKING_SENDS: 1;
 
 type
   link_t: 0..LINKS-1;
@@ -37,6 +38,7 @@ var
   restarted: boolean;
   restart_at: number_t;
   restart_seq: seq_t;
+  period_sends: 0..PERIOD_SENDS;
 
   -- resequencer state
   learning: boolean;
@@ -58,6 +60,7 @@ var
   expected_number: number_t;
   epoch_start: fragment_t;
   followed: boolean;
+  restart_seen: boolean;
 
 -- Sequence number that the peer gives a fragment
 function seq_of(fragment: fragment_t): seq_t;
@@ -77,6 +80,30 @@ begin
     return true;
   endif;
   return followed = (fragment >= restart_at);
+end;
+
+-- A fragment of the old numbering is still on a line
+function old_on_line(): boolean;
+begin
+  if !restarted then
+    return false;
+  endif;
+  return exists l: link_t do channel[l].count > 0 & channel[l].item[0] < restart_at end;
+end;
+
+-- A fragment sent before the expected one is still on a line
+function late_on_line(): boolean;
+begin
+  return exists l: link_t do channel[l].count > 0 & channel[l].item[0] < expected_number end;
+end;
+
+-- The expected fragment of the bundle's numbering is still on a line
+function expected_on_line(): boolean;
+begin
+  if expected_number >= FRAGMENTS then
+    return false;
+  endif;
+  return in_step(expected_number) & fate[expected_number] = IN_FLIGHT;
 end;
 
 function window_empty(): boolean;
@@ -126,22 +153,37 @@ end;
 -- new fragments. More would bring the new numbers round to the old expected
 -- one, or leave the bundle more than HALF behind once it has followed, which
 -- takes thousands of fragments in a 12-bit space but few in this one. Of
--- these, at most PERIOD_SENDS go out before the loss timer has timed the run
--- of old fragments, so that some are left to show the bundle that the run
--- went on. At the default timer a real peer sends far fewer in one period
--- than a 12-bit space allows.
+-- these, at most OVERTAKING_SENDS go out while a fragment of the old
+-- numbering is still on a line, so that this fragment can't read as one in
+-- the new window once the bundle has followed. At most PERIOD_SENDS of them
+-- are put on a line before the loss timer has timed the run of old
+-- fragments, so that some are left to show the bundle that the run went on.
+-- A fragment lost on the line does not count there, because it starts no run.
+-- At the default timer a real peer sends far fewer in one period than a
+-- 12-bit space allows.
 function may_send(): boolean;
 begin
   if next_send >= FRAGMENTS | next_send >= floor(true) + HALF then
     return false;
   endif;
+  if old_on_line() then
+    return next_send < restart_at + OVERTAKING_SENDS;
+  endif;
   if restarted & !followed & !learning then
     if !stale_expired then
-      return next_send < restart_at + PERIOD_SENDS;
+      return period_sends < PERIOD_SENDS;
     endif;
     return next_send < restart_at + HALF - WINDOW;
   endif;
   return true;
+end;
+
+-- Count a new fragment put on a line against the loss-timer period
+procedure count_send();
+begin
+  if restarted & period_sends < PERIOD_SENDS then
+    period_sends := period_sends + 1;
+  endif;
 end;
 
 -- Forget what no later step can look at
@@ -199,6 +241,7 @@ begin
   undefine newest;
   undefine newest_link;
   resync_pending := false;
+  restart_seen := false;
   stale_run := false;
   stale_expired := false;
 end;
@@ -251,6 +294,7 @@ begin
   restarted := false;
   undefine restart_at;
   undefine restart_seq;
+  undefine period_sends;
   followed := false;
   resets := 0;
   enter_learning();
@@ -267,6 +311,7 @@ ruleset l: link_t do
     channel[l].item[channel[l].count] := next_send;
     channel[l].count := channel[l].count + 1;
     fate[next_send] := IN_FLIGHT;
+    count_send();
     next_send := next_send + 1;
 
     forget();
@@ -327,6 +372,7 @@ ruleset l: link_t do
         if l = newest_link then
           assert restarted & !followed "the newest link delivers an old fragment although the peer never restarted";
           resync_pending := true;
+          restart_seen := true;
         elsif stale_expired then
           cover window_empty() "a run of old fragments returns the bundle to learning";
           resync_pending := true;
@@ -335,13 +381,13 @@ ruleset l: link_t do
         pop(l);
       elsif distance < WINDOW then
         -- Store a fragment in the window
-        assert in_step(fragment) "the bundle stores a restarted peer's fragment under its old numbering";
+        assert in_step(fragment) "the bundle stores a fragment under the other numbering";
+        cover restart_seen "a fragment is stored after the newest link delivered a restarted one";
         assert fragment = expected_number + distance "window number aliases another fragment";
         assert !window[slot].valid "ingest meets an occupied slot";
         window[slot].valid := true;
         window[slot].fragment := fragment;
         fate[fragment] := IN_WINDOW;
-        resync_pending := false;
         stale_run := false;
         stale_expired := false;
         note_newest(l, seq);
@@ -394,8 +440,11 @@ begin
 end;
 
 -- Loss timer expires
+-- During a run of old fragments the timer passes no fragment that is still
+-- on a line. The timer outlasts the differential delay, and a later fragment
+-- could set a resynchronization that stands until the window is empty.
 rule "loss timer"
-  !learning & !window[expected % WINDOW].valid & !window_empty()
+  !learning & !window[expected % WINDOW].valid & !window_empty() & !(stale_run & expected_on_line())
 ==>
 begin
   lose(false);
@@ -404,9 +453,11 @@ begin
 end;
 
 -- Loss timer runs out during a run of old fragments
--- Outside a wait the timer times the run from its first old fragment.
+-- Outside a wait the timer times the run from its first old fragment. It
+-- does not run out while a fragment sent before the expected one is still on
+-- a line, because such a fragment arrives within the differential delay.
 rule "stale timer"
-  stale_run & !stale_expired & (window[expected % WINDOW].valid | window_empty())
+  stale_run & !stale_expired & (window[expected % WINDOW].valid | window_empty()) & !late_on_line()
 ==>
 begin
   stale_expired := true;
@@ -423,17 +474,22 @@ begin
 end;
 
 -- Peer restarts its numbering
--- The lines are empty, and the new numbers read as old for as long as they
--- can. A new number that reads as one in the window can't be told from a
--- real one, so the model leaves that out.
+-- The new numbers read as old for as long as they can. Fragments already on
+-- a line keep the old numbering and lie in the window, as inside the lossless
+-- region. A number of either numbering that reads as one in the other's
+-- window can't be told from a real one, so the model leaves that out.
 rule "peer restart"
-  !restarted & resets = 0 & !learning & next_send < FRAGMENTS & (forall l: link_t do channel[l].count = 0 end)
+  !restarted & resets = 0 & !learning & next_send < FRAGMENTS
+  & (forall l: link_t do forall i: 0..DEPTH-1 do
+       i < channel[l].count -> (channel[l].item[i] >= expected_number & channel[l].item[i] < expected_number + WINDOW)
+     end end)
 ==>
 begin
   restarted := true;
   restart_at := next_send;
   restart_seq := (expected + HALF) % MODULUS;
   followed := false;
+  period_sends := 0;
 
   forget();
 end;
@@ -475,6 +531,9 @@ invariant "a fragment in the window sits in its own slot"
   forall s: slot_t do
     window[s].valid -> (fate[window[s].fragment] = IN_WINDOW & seq_of(window[s].fragment) % WINDOW = s)
   end;
+
+invariant "a restart on the newest link resynchronizes once the window is empty"
+  (restart_seen & !learning & window_empty()) -> resync_pending;
 
 invariant "an ahead link points at a stored fragment"
   forall l: link_t do

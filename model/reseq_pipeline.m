@@ -622,7 +622,6 @@ ruleset turn: boolean; pick: pick_t do
         ahead[link] := true;
         ahead_slot[link] := slot;
       endif;
-      resync_pending := false;
       stale_run := false;
       stale_expired := false;
       note_newest(link, seq);
