@@ -446,7 +446,10 @@ written flag in the first part of ``clocks``, and a bundle reset in service in
 ``resets``. The ``model`` run also plays a restarted peer that sends two new
 fragments and then pauses for several loss-timer periods, during which no
 fragment may be lost, and M3, which it was seen to fail on the resequencer
-from before the fix. M4 and M5 have no directed test.
+from before the fix, and M4 in both of its forms (the other link's old
+fragment empties the window, or a later one does after the old one is lost),
+which it was seen to fail on release 3.0's resequencer. M5 has no directed
+test.
 
 Results
 -------
