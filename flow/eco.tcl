@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set flow_dir [file dirname [info script]]
+source $flow_dir/clock_sinks.tcl
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
@@ -28,8 +29,14 @@ report_check_types -max_slew -max_capacitance -violators -digits 3 > $out_dir/ec
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set eco_limit_margin 10
+# Register clock pins over this slew at the slow corner get a buffer of their own. Sign-off reads
+# a long clock wire slower than this session: a pin at 0.239 ns here read 242 ps at the typical
+# corner, over its 150 ps limit, and pins at 0.223 ns here read 135 ps.
+set eco_clock_sink_slew 0.23
+set clock_sink_buffer sg13g2_buf_4
 remove_fillers
 global_route -start_incremental
+set sink_places [note_clock_sinks]
 repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -67,19 +74,45 @@ foreach net_name $weak_nets {
 puts "eco: [llength $weak_nets] weak drivers buffered"
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $eco_hold_margin
+repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+rehome_clock_sinks $sink_places $clock_sink_reach $clock_leaf_fanout
 
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental
 puts "eco: repaired"
 
 # Route the changed nets, and fill the rows again
-detailed_route -output_drc $out_dir/eco_drc.rpt \
-  -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
-  -droute_time_limit $route_time_limit
-filler_placement $filler_cells
-global_connect
-check_placement
+proc route_changes {} {
+  global out_dir signal_layer_min signal_layer_max route_time_limit filler_cells
+  detailed_route -output_drc $out_dir/eco_drc.rpt \
+    -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
+    -droute_time_limit $route_time_limit
+  filler_placement $filler_cells
+  global_connect
+  check_placement
+}
+route_changes
 puts "eco: routed"
+
+# The new routes can take a clock wire the long way round: buffer its slow pins and route again
+read_routed_parasitics eco
+set slow_sinks [slow_clock_sinks $eco_clock_sink_slew]
+if {[llength $slow_sinks]} {
+  remove_fillers
+  global_route -start_incremental
+  buffer_clock_sinks $slow_sinks $clock_sink_buffer
+  # Lift the SRAM channels' density limits, which served placement, or the buffer of a register
+  # in a full channel is legalized hundreds of microns away
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  detailed_placement -max_displacement $max_displacement
+  global_route -end_incremental
+  route_changes
+  puts "eco: [llength $slow_sinks] clock pins buffered and routed"
+}
 
 # Checkpoint
 write_db $out_dir/eco.odb

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 set flow_dir [file dirname [info script]]
+source $flow_dir/clock_sinks.tcl
 set_thread_count $::env(THREADS)
 
 set ::clock_tree_built 1
@@ -32,10 +33,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
+set sink_places [note_clock_sinks]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+rehome_clock_sinks $sink_places $clock_sink_reach $clock_leaf_fanout
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $out_dir/route_global_congestion.rpt
 puts "route_global: timing repaired"

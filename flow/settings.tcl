@@ -133,6 +133,10 @@ set clock_max_skew 0.3
 set clock_max_slew 0.25
 # Slew bound at register clock pins, slow corner: the builder aims at four fifths of it
 set clock_gate_sink_slew 0.19
+# A register that a repair moves beyond this distance from its leaf joins a nearer leaf of its
+# tree that drives fewer pins than the kit's fanout limit
+set clock_sink_reach 100.0
+set clock_leaf_fanout 8
 
 # Repair after the tree: hold into the SRAM inputs needs a 0.1 ns margin to
 # survive extraction at the fast corner
