@@ -29,12 +29,12 @@ $(OUT_DIR)/synth.v: $(call stamp,rtl) $(call stamp,constraints) $(call stamp,syn
 
 # Each stage reruns when the content of its own scripts changes
 LATE_SCRIPTS := flow/corners.tcl flow/cts.tcl flow/route_global.tcl flow/route.tcl flow/eco.tcl flow/final.tcl flow/gds.py flow/fill.py \
-  flow/parasitics.tcl flow/reset_report.tcl
+  flow/parasitics.tcl flow/reset_report.tcl flow/clock_sinks.tcl
 STAMP_placement := $(filter-out $(LATE_SCRIPTS) flow/picture.tcl flow/views.tcl flow/handoff_%.tcl,$(sort $(wildcard flow/*.tcl)))
 STAMP_cts := flow/cts.tcl flow/corners.tcl constraints/layout_test.sdc flow/reset_report.tcl flow/reset_nets.tcl
-STAMP_route_global := flow/route_global.tcl flow/corners.tcl constraints/layout_test.sdc
+STAMP_route_global := flow/route_global.tcl flow/corners.tcl flow/clock_sinks.tcl constraints/layout_test.sdc
 STAMP_route := flow/route.tcl flow/corners.tcl
-STAMP_eco := flow/eco.tcl flow/corners.tcl flow/parasitics.tcl
+STAMP_eco := flow/eco.tcl flow/corners.tcl flow/parasitics.tcl flow/clock_sinks.tcl
 STAMP_final := flow/final.tcl flow/corners.tcl flow/parasitics.tcl flow/reset_report.tcl flow/reset_nets.tcl
 STAMP_gds := flow/gds.py flow/fill.py
 STAMP_views := flow/views.tcl
