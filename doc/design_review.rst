@@ -612,7 +612,8 @@ project's own, was found after the review.
        400 µm) and states that a change on the release loop or the counters'
        selection fits only within about 100 µm or needs a new base layer.
        No groups were added.
-     - Open in part. No trial change has been timed in sign-off
+     - Open in part. No trial change has been timed in sign-off. The first
+       change after release 3.0, F1 and F2 of release 3.1, took a new layout
    * - R2
      - A spare flop's clock and reset connections add wire and load to a
        leaf, which can break skew or hold, and no leaf keeps a free load.
@@ -747,3 +748,76 @@ project's own, was found after the review.
        the review. No run receives on one link while many others abort long
        frames, so whether an engine can lose a word is not known.
      - Open. Needs a bench run of that case
+
+Release 3.1
+-----------
+
+Release 3.1 mends two faults of the resequencer and is a new layout, since the
+mend did not fit the spare cells of release 3.0. The rows below are the
+project's own, from the faults, the documents and the layout of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A peer restarts its numbering while a fragment is still on the other
+       link. Its first new fragment, from the link with the newest number,
+       marks the bundle to learn again, and the old fragment then arrives
+       and is stored. The store cleared the mark, so the bundle rejected the
+       peer's fragments for a loss-timer period.
+     - medium
+     - A store leaves the mark standing, in the RTL and in both models.
+     - ``+test=model`` in both forms (the old fragment empties the window,
+       or a later one does after it is lost), which release 3.0's RTL fails;
+       the message model's check Restart on the newest link (M4)
+   * - F2
+     - ``BUNDLE_TIMER`` written below the time already waited did not
+       expire until the 12-bit count wrapped, 35.9 ms later.
+     - medium
+     - The timer expires at any count at or above the limit, in a wait and
+       in a run of old fragments.
+     - ``+test=model``: the limit lowered to 5 after 20 units, which release
+       3.0's RTL fails, and raised to 30, timed within its unit
+   * - F3
+     - The lossless region's window condition took the average fragment
+       length. Fragments of 64 and 256 bytes in turn met it and still put
+       a fragment beyond the window.
+     - medium
+     - The condition now takes the shortest fragment (specification,
+       section Resequencer window). The design is unchanged, and 2 ms at
+       256-byte fragments leads by 46 of the 63 allowed.
+     - Open in part. The second phase of ``+test=skew`` lies outside the new
+       condition and passes only by the order of its lengths, and no run
+       sits at the edge that the interface names
+   * - F4
+     - A fragment later than the loss timer during a run of old fragments
+       marks the bundle to learn again long after the window emptied, and
+       its packet can leave after later ones (models, M5).
+     - low
+     - None. The case is outside the lossless region, whose loss timer
+       condition the interface states, and the interface says that such a
+       packet can leave late.
+     - Open. No directed test
+   * - F5
+     - The first layout of release 3.1 put a repair inverter where the gap
+       between the SRAM columns meets a back-to-back gap, 413 µm from the
+       nearest spare of one kind.
+     - low
+     - The column gap's blockage runs through both back-to-back gaps.
+     - ``make spares``
+   * - F6
+     - Register clock pins over the 150 ps limit at the typical corner: one
+       register moved off a sagging rail by repair, 287 µm from its leaf,
+       and one whose gated bank's clock the router took 2.2 mm round the
+       SRAM block.
+     - low
+     - The flow returns a moved register to its leaf or joins it to a
+       nearer one of its tree, and the routed ECO buffers a clock pin over
+       0.23 ns at the slow corner beside its register.
+     - Sign-off's ``clocks`` check

@@ -25,7 +25,11 @@ clock bit and edge flop high (section Line sampling after a reset, RTL frozen
 at commit ``d9cd481``) and carries spare cells for changes in the metal layers
 (section Spare cells). It synthesizes to 64,898 cells, of which 17,759 are
 registers, and all eleven runs pass on it in the sign-off of its layout (run
-record *Release 3.0*).
+record *Release 3.0*). Release 3.1 mends two faults of the resequencer: a
+pending return to learning now stands across a store, and the loss timer
+expires at any count at or above ``BUNDLE_TIMER`` (section Resequencer and
+reassembly). It synthesizes to 65,183 cells, of which 17,759 are registers,
+and is a new layout with its own spare cells (run record *Release 3.1*).
 
 What you can see at the pins, the registers and the counters is specified in
 *Ruidoso-IWF interface*, and a testbench is written from that document. This
@@ -363,7 +367,7 @@ gate per slot, and 128 would double them. The 32 line engines, sixteen in each
 direction with their own HDLC framing, FCS and word packing, make up most of
 the rest.
 
-The table below counts the synthesized netlist of the layout by unit. Flops,
+The table below counts the synthesized netlist of the release 1.0 layout by unit. Flops,
 clock gates and SRAMs keep their instance paths in the flat netlist and are
 counted by path. The combinational cells are only numbered, so each one is
 counted with the unit whose flops, clock gates or SRAMs its output drives,
@@ -1447,8 +1451,8 @@ macros block Metal1 to Metal4.
 Spare cells
 ~~~~~~~~~~~
 
-Release 3.0 is the base layer for the releases that follow it, and it carries
-groups of spare cells so that the next change (release 3.1) can be made in
+Release 3.1 is the base layer for the releases that follow it, and it carries
+groups of spare cells so that the next change (release 3.2) can be made in
 Metal1 to Metal5 alone. Each group is a fixed cluster of unconnected gates and
 flops with its own tie cells. A change cuts a net, takes it through the spares
 of the nearest group and back, and leaves every cell where it is. How such a
@@ -1578,7 +1582,7 @@ pin channels do, because the read-data flops in them are more than 600 µm
 from any bin outside the block. The channel blockages are cut around those
 groups once global placement is done.
 
-Release 3.0 has 78 groups, 71 by tile and 7 more for 210 cells beyond the
+Release 3.1 has 76 groups, 69 by tile and 7 more for 83 cells beyond the
 pitch. The table names, for each group, the unit with the most named cells in
 its tile, as the flow reports it at global placement.
 
@@ -1591,23 +1595,22 @@ its tile, as the flow reports it at global placement.
    * - Receive engines (``g_rx``)
      - 27
    * - Resequencer
-     - 20
-   * - Transmit engines (``g_tx``)
-     - 6
-   * - Link queues
-     - 4
-   * - Pool banks' read-data flops, counters, configuration registers
+     - 19
+   * - Pool banks' read-data flops, transmit engines (``g_tx``)
+     - 4 each
+   * - Staging, link queues, counters, configuration registers
      - 3 each
-   * - Staging, reassembly, fragmenter, classifier
+   * - Fragmenter, classifier
      - 2 each
-   * - Transmit FIFO, pool writer, descriptor arbiter, a clock gate's bank
+   * - Transmit FIFO, pool writer, free list, egress queue, descriptor
+       arbiter, a clock gate's bank
      - 1 each
 
-The flow must place at least 75 groups. On the routed layout of release 3.0
-the groups hold 1,638 spares of 26,182 µm² and 546 tie cells of 3,963 µm²,
-together 1.64% of the 1,841,324 µm² of standard cells there (the spares
-alone 1.42%, as ``make spares`` reports). The utilization at global placement,
-which the Die and core section counts, is 52.77% with them.
+The flow must place at least 75 groups. On the routed layout of release 3.1
+the groups hold 1,596 spares of 25,510 µm² and 532 tie cells of 3,861 µm²,
+together 1.59% of the 1,851,934 µm² of standard cells there (the spares
+alone 1.38%, as ``make spares`` reports). The utilization at global placement,
+which the Die and core section counts, is 52.73% with them.
 
 Every group and tie cell is fixed (FIXED in the DEF), and the gates, the tie
 cells and the tie nets carry dont_touch, so that no repair resizes,
