@@ -318,6 +318,39 @@ uncommitted working tree that the run synthesized, on 2026-12-20.
      - 0
      - 3,348,079
      - Release 3.0
+   * - ``3.1-first``
+     - ``7202f37``
+     - 65,155
+     - GDS; the spare check fails (a repair inverter 413 µm from an ``a22oi``), and after the column gap fix sign-off's clocks check fails (six pins at 270 ps, typical corner)
+     - +0.367 flow final; sign-off +0.316
+     - sign-off 0
+     - +0.105 flow final; sign-off +0.101
+     - not recorded
+     - 0
+     - not recorded
+     - Release 3.1
+   * - ``3.1-sinks``
+     - ``7202f37``
+     - 65,155
+     - GDS with moved registers returned to their leaves; sign-off's clocks check fails on one pin (242 ps) and electrical on one SRAM address pin (0.699 ns)
+     - +0.351 flow final; sign-off +0.225
+     - sign-off 0
+     - +0.105 flow final; sign-off +0.091
+     - not recorded
+     - 0
+     - not recorded
+     - Release 3.1
+   * - ``release-3.1``
+     - ``7202f37`` (release commit ``ba645e5``)
+     - 65,155
+     - GDS from an empty build with 76 spare groups, whole sign-off ``OPEN`` on the tool row, project and hand-off checks pass
+     - +0.349 flow final; sign-off +0.201
+     - sign-off 0
+     - +0.105 flow final; sign-off +0.094
+     - 670
+     - 0
+     - 3,358,690
+     - Release 3.1
 
 The release run's build folder was not kept, so two figures of ``release-2.0`` come from a
 rebuild of ``e0eaf49`` from an empty build folder with ``make final THREADS=8``: the global

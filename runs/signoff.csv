@@ -1,19 +1,19 @@
 name,figure,value
 ruidoso,bench_cycles_per_bit,57
-ruidoso,cell_area_um2,1.91251e+06
+ruidoso,cell_area_um2,1.92312e+06
 ruidoso,core_area_um2,6.08884e+06
 ruidoso,die_area_um2,9.89102e+06
 ruidoso,excepted_endpoints,42120
 ruidoso,exceptions,20
-ruidoso,hold_slack_ns,0.092165
+ruidoso,hold_slack_ns,0.094129
 ruidoso,max_delays_ns,8.566
 ruidoso,multicycles,-1
 ruidoso,period_ns,8.566
-ruidoso,power_mw,40.2571
-ruidoso,setup_slack_ns,0.292909
-ruidoso,synth_cells,64870
+ruidoso,power_mw,39.9201
+ruidoso,setup_slack_ns,0.20077
+ruidoso,synth_cells,65155
 ruidoso,timed_endpoints,145843
-ruidoso,wire_length_um,9.69857e+06
+ruidoso,wire_length_um,1.00307e+07
 ruidoso_eco1,bench_cycles_per_bit,57
 ruidoso_eco1,cell_area_um2,1.93395e+06
 ruidoso_eco1,core_area_um2,6.08884e+06
