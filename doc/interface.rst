@@ -690,7 +690,7 @@ All releases have the same pins, pads, outline and port timing. Release 1.1
 is an ECO on the layout of release 1.0. Release 2.0 is a new layout of
 release 1.1's function, which clocks registers only when they can take a new
 value, so it draws less power. Release 3.0 is a new layout with spare cells
-for later changes in the metal layers.
+for later changes in the metal layers, and release 3.1 a new layout again.
 
 .. list-table::
    :header-rows: 1
@@ -715,3 +715,11 @@ for later changes in the metal layers.
        after the release. Releases 1.0 to 2.0 can take one bit that the line
        did not send when ``e1_rx_clk`` is high at the release of a datapath
        reset on an enabled link. The spare cells have no function.
+   * - 3.1
+     - As 3.0, except in the resequencer. A peer that restarts its numbering
+       on the link with the newest number while a fragment is still on
+       another link costs one rejected fragment and one lost count once the
+       window is empty; release 3.0 rejects its fragments for up to a
+       loss-timer period. A ``BUNDLE_TIMER`` written below the time already
+       waited declares the fragment lost at once; release 3.0 waits until
+       the timer's 12-bit count wraps, 35.9 ms.

@@ -269,8 +269,8 @@ layer_digest: $(DIGEST_GDS) $(DIGEST_DEF)
 	@echo "layer_digest: $(DIGEST_GDS) and $(DIGEST_DEF)"
 	$(call check_log,layer_digest,layer_digest,$(call digest_run,$(DIGEST_GDS),$(DIGEST_DEF),--output $(LAYER_DIGEST)))
 
-# Hold a metal-only change to the digest of release 3.0
-METAL_ONLY_REFERENCE ?= runs/release3_layers.txt
+# Hold a metal-only change to the digest of the base layer, release 3.1
+METAL_ONLY_REFERENCE ?= runs/release31_layers.txt
 METAL_ONLY_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
 metal_only_run = $(call digest_run,$(1),$(2),--compare $(3) --allow "$(METAL_ONLY_LAYERS)")
 
