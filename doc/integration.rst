@@ -4,39 +4,41 @@ Ruidoso-IWF integration notes
 Ruidoso-IWF comes to you as a whole die: a 3.145 mm square in IHP SG13G2 with
 its pad ring, bond pads, seal ring and fill, built as one flat level named
 ``ruidoso``, with the keep-out's fill in one child cell. It joins sixteen E1 line interfaces to one RMII Ethernet PHY, and
-it holds ten 512x32 SRAMs and 64,870 cells by sign-off's count. These notes give
+it holds ten 512x32 SRAMs and 65,155 cells by sign-off's count. These notes give
 what you need to place it in a package and on a board, to time it in your own
 analysis and to test it. The function is specified in *Ruidoso-IWF
 interface* and the structure in *Ruidoso-IWF specification*.
 
-The figures below come from the release 3.0 layout, built from commit
-``db90d52``, and from the sign-off run, the project's checks and the hand-off
-checks of that build. Release 3.0 is a new layout of release 2.0 with the same
-pads, SRAMs, clocks and die. It adds 78 groups of spare cells (section Spare
-cells) and the receive edge fix, so that a link no longer takes a bit that the
-line did not send when ``e1_rx_clk`` is high at the release of a datapath
-reset (*Ruidoso-IWF interface*, section Releases). Like release 2.0, it clocks
-registers only in cycles in which they can take a new value. Each line engine
-has a clock gate that its own requests open, and synthesis gates the register
-banks that load under one enable (*Ruidoso-IWF specification*, section Clock
-gates). Its whole sign-off run
-passes 28 checks, among them timing in all three modes at both corners (clock
-gate enables included), DRC, LVS, static IR drop, equivalence, the power goal
-and the testbench on the final netlist, and it ends open on one item, which
-the section Not signed off describes.
+The figures below come from the sign-off run, the project's checks and the
+hand-off checks of the release 3.1 run, a clean checkout of commit
+``ba645e5``. Release 3.1 is a new layout with the same pads, SRAMs, clocks,
+limits and die as release 3.0. It mends two faults of the resequencer, so
+that a store no longer cancels a pending return to learning and the loss
+timer expires at any count at or above ``BUNDLE_TIMER`` (*Ruidoso-IWF
+interface*, section Releases). It carries 76 groups of spare cells (section
+Spare cells) and keeps the receive edge fix of release 3.0. Like releases 2.0
+and 3.0, it clocks registers only in cycles in which they can take a new
+value. Each line engine has a clock gate that its own requests open, and
+synthesis gates the register banks that load under one enable (*Ruidoso-IWF
+specification*, section Clock gates). Its whole sign-off run passes 28
+checks, among them timing in all three modes at both corners (clock gate
+enables included), DRC, LVS, static IR drop, equivalence, the power goal and
+the testbench on the final netlist, and it ends open on one item, which the
+section Not signed off describes.
 
-Releases 1.0, 1.1 and 2.0 have the same pads, pins, outline and constraints,
-so you can place and constrain any release with these notes (*Ruidoso-IWF
-interface*, section Releases). Release 1.1 is the release 1.0 layout with
-three more gates, added by an ECO so that counter 123 also counts the register
-requests that the chip drops. Both draw 86.58 mW at the sustained workload,
-against 40.3 mW for release 3.0, and their scan capture results differ from
-those of releases 2.0 and 3.0 (section Test). Their hand-off packages are
-built from commit ``e5917c3``, where ``make handoff`` writes release 1.0's in
-``build/handoff`` and release 1.1's in ``build/eco1/handoff``. Their own
-figures stand in the run records *Closure and release 1.0* and *ECO 1 and
-release 1.1*. Release 2.0's package is built from commit ``e0eaf49``, and its
-figures stand in the run record *Release 2.0*.
+Releases 1.0, 1.1, 2.0 and 3.0 have the same pads, pins, outline and
+constraints, so you can place and constrain any release with these notes
+(*Ruidoso-IWF interface*, section Releases). Release 1.1 is the release 1.0
+layout with three more gates, added by an ECO so that counter 123 also counts
+the register requests that the chip drops. Both draw 86.58 mW at the
+sustained workload, against 39.9 mW for release 3.1, and their scan capture
+results differ from those of release 2.0 and later (section Test). Their
+hand-off packages are built from commit ``e5917c3``, where ``make handoff``
+writes release 1.0's in ``build/handoff`` and release 1.1's in
+``build/eco1/handoff``. Their own figures stand in the run records *Closure
+and release 1.0* and *ECO 1 and release 1.1*. The packages of releases 2.0
+and 3.0 are built from commits ``e0eaf49`` and ``db90d52``, and their figures
+stand in the run records *Release 2.0* and *Release 3.0*.
 
 Pad ring
 --------
@@ -195,7 +197,7 @@ keeps the Ethernet interframe gap meets.
 Each clock enters through its input pad and a tree inside the die. Insertion
 delay is counted from the input pad cell, and the figure from the port adds the
 board driver's delay into the pad (``sg13g2_buf_8`` in the constraints). The
-figures come from the project's clock check on the release 3.0 layout, with
+figures come from the project's clock check on the release 3.1 layout, with
 extracted wires and no derates. The scan clocks are those of the test modes.
 
 .. list-table::
@@ -209,40 +211,40 @@ extracted wires and no derates. The scan clocks are those of the test modes.
      - Skew, slow and fast
    * - ``core_clk``
      - 17,507
-     - 3.073 ns (4.114 ns)
-     - 1.473 ns (1.907 ns)
-     - 0.409 ns, 0.213 ns
+     - 3.343 ns (4.383 ns)
+     - 1.658 ns (2.092 ns)
+     - 0.552 ns, 0.306 ns
    * - ``rmii_clk``
      - 290
-     - 1.270 ns (2.311 ns)
-     - 0.553 ns (0.987 ns)
-     - 0.098 ns, 0.041 ns
+     - 1.067 ns (2.108 ns)
+     - 0.486 ns (0.920 ns)
+     - 0.079 ns, 0.035 ns
    * - ``scan_clk0``
      - 6,772
-     - 2.442 ns (3.483 ns)
-     - 1.186 ns (1.620 ns)
-     - 0.250 ns, 0.141 ns
+     - 2.468 ns (3.509 ns)
+     - 1.278 ns (1.712 ns)
+     - 0.432 ns, 0.297 ns
    * - ``scan_clk1``
      - 5,806
-     - 2.792 ns (3.832 ns)
-     - 1.313 ns (1.747 ns)
-     - 0.408 ns, 0.197 ns
+     - 2.822 ns (3.863 ns)
+     - 1.385 ns (1.819 ns)
+     - 0.324 ns, 0.193 ns
    * - ``scan_clk2``
      - 4,929
-     - 2.744 ns (3.784 ns)
-     - 1.333 ns (1.767 ns)
-     - 0.305 ns, 0.184 ns
+     - 2.593 ns (3.633 ns)
+     - 1.277 ns (1.711 ns)
+     - 0.515 ns, 0.290 ns
    * - ``scan_clk3``
      - 290
-     - 1.270 ns (2.311 ns)
-     - 0.553 ns (0.987 ns)
-     - 0.098 ns, 0.041 ns
+     - 1.067 ns (2.108 ns)
+     - 0.486 ns (0.920 ns)
+     - 0.079 ns, 0.035 ns
 
 Every figure is within the targets of 3.5 ns of insertion from the pad and
 0.6 ns of skew. Every flop behind a clock gate counts as a sink, and the sinks
 of ``core_clk`` include the clock pins of the ten SRAMs. The seventeen E1
-transmit pins switch within 2.110 ns of each other at the slow corner and
-1.055 ns at the fast corner (the project's pin spread check on the same
+transmit pins switch within 2.098 ns of each other at the slow corner and
+1.068 ns at the fast corner (the project's pin spread check on the same
 layout), against 5 ns.
 
 Resets
@@ -270,7 +272,7 @@ synchronizers take the release at any phase.
 
 Each domain reset reaches its flops through a buffer tree of at most eight
 loads per buffer, rooted at the test bypass mux of its synchronizer. The
-figures come from the flow's reset report on the final release 3.0 layout,
+figures come from the flow's reset report on the final release 3.1 layout,
 with its routed parasitics, and the insertion delays are counted from that mux.
 
 .. list-table::
@@ -286,25 +288,25 @@ with its routed parasitics, and the insertion delays are counted from that mux.
      - Skew, fast
    * - ``core_rst_n``
      - 956
-     - 164
-     - 0.782 to 2.224 ns
-     - 1.442 ns
-     - 0.308 to 0.915 ns
-     - 0.606 ns
+     - 162
+     - 0.780 to 2.376 ns
+     - 1.596 ns
+     - 0.303 to 0.994 ns
+     - 0.691 ns
    * - ``dp_rst_n``
-     - 9,345
-     - 1,364
-     - 1.099 to 2.384 ns
-     - 1.285 ns
-     - 0.444 to 0.957 ns
-     - 0.513 ns
+     - 9,349
+     - 1,365
+     - 1.014 to 2.467 ns
+     - 1.452 ns
+     - 0.400 to 0.987 ns
+     - 0.587 ns
    * - ``rmii_rst_n``
      - 112
      - 17
-     - 0.531 to 0.659 ns
-     - 0.128 ns
-     - 0.217 to 0.266 ns
-     - 0.049 ns
+     - 0.500 to 0.559 ns
+     - 0.059 ns
+     - 0.203 to 0.229 ns
+     - 0.026 ns
 
 After a chip reset every link is disabled, and your host software enables
 links and bundles with register writes. A register request is taken in the
@@ -388,7 +390,7 @@ low. ``scan_en`` high shifts the chains and holds every clock gate open.
      - ``e1_tx_data[7]`` (28)
      - 290
 
-The chain lengths are those of the final netlist of the release 3.0 layout.
+The chain lengths are those of the final netlist of the release 3.1 layout.
 No chain inverts, so each scan-out bit equals the bit shifted in as many
 cycles earlier as its chain has flops. The project's scan shift checks
 flushed all eight chains on that netlist with the staggered clocks below,
@@ -537,7 +539,7 @@ The core grid is a TopMetal1 and TopMetal2 mesh joined to a core ring, and
 only the five core pairs feed it. Bond every ``VDD`` and ``VSS`` pad, because
 the IR figures below assume all five pairs.
 
-Release 3.0 draws 40.3 mW at the testbench's sustained workload in sign-off's
+Release 3.1 draws 39.9 mW at the testbench's sustained workload in sign-off's
 power check, within the 60 mW that the specification sets. Releases 1.0 and
 1.1 draw 86.58 mW at the same workload, because most of their flops take a
 clock edge in every core cycle (run record *Power at the sustained workload,
@@ -560,36 +562,36 @@ rate, and checks 1.25 times that power against 2%.
      - ``VSS``
      - Run
    * - Full load, the workload
-     - 40.3 mW
-     - 0.270%
-     - 0.254%
+     - 39.9 mW
+     - 0.259%
+     - 0.244%
      - Sign-off
    * - Shift group 0 alone, at 1.25 times
-     - 50.5 mW
-     - 0.416%
-     - 0.393%
+     - 50.0 mW
+     - 0.397%
+     - 0.376%
      - Shift IR check
    * - Shift group 1 alone, at 1.25 times
-     - 75.8 mW
-     - 0.416%
-     - 0.375%
+     - 77.8 mW
+     - 0.451%
+     - 0.426%
      - Shift IR check
    * - Shift group 2 alone, at 1.25 times
-     - 72.4 mW
-     - 0.535%
-     - 0.482%
+     - 74.6 mW
+     - 0.557%
+     - 0.504%
      - Shift IR check
    * - Shift group 3 alone, at 1.25 times
      - 2.8 mW
-     - 0.064%
-     - 0.066%
+     - 0.059%
+     - 0.058%
      - Shift IR check
 
 Every figure comes from the sign-off run and the shift IR check of the release
-3.0 build. Each drop is measured from the core pads to the cells. At 1.25
-times the full-load power the die's own drop is 1.25 × 0.270% = 0.34% of
+3.1 build. Each drop is measured from the core pads to the cells. At 1.25
+times the full-load power the die's own drop is 1.25 × 0.259% = 0.32% of
 ``VDD``. The drops of the die, the package, the bond wires and the board add,
-so those outside the die must stay within about 1.66% at that power. The
+so those outside the die must stay within about 1.68% at that power. The
 figures of releases 1.0 and 1.1 stand in their own hand-off packages.
 
 Keep-out
@@ -626,7 +628,7 @@ module::
 
 The monitor must then bring enough Activ and Metal1 to Metal5 over the
 keep-out, evenly spread, for that window to reach 25% again on each layer. On
-the release 3.0 layout the kit's density deck passes with the cell in place.
+the release 3.1 layout the kit's density deck passes with the cell in place.
 The density of that window alone, with and without the cell, is not reported
 for this layout, so run the density deck on the die with the monitor in
 place.
@@ -634,8 +636,8 @@ place.
 Spare cells
 -----------
 
-From release 3.0 the die carries 78 groups of spare cells, so that a later
-release can change the function in the metal layers alone. You will find them
+The release 3.1 die carries 76 groups of spare cells, so that a later release
+can change the function in the metal layers alone. You will find them
 in the netlist, the DEF, the GDS and the parasitics as ordinary kit cells. The
 mix of a group, their places and the reach that sizes them are given in
 *Ruidoso-IWF specification*, section Spare cells.
@@ -662,8 +664,8 @@ exception. An unconnected spare flop is not a scan flop and is on no chain.
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-A change that uses the spares (release 3.1 is the first) keeps every cell of
-release 3.0 where it is and redraws only Metal1 to Metal5 and Via1 to Via4.
+A change that uses the spares keeps every cell of release 3.1 where it is and
+redraws only Metal1 to Metal5 and Via1 to Via4.
 The front-end layers (Activ, GatPoly, Cont, nSD, pSD, NWell, PWell,
 ThickGateOx, SalBlock and nBuLay) and the grid on TopMetal1 and TopMetal2 stay
 as they are. No cell is added, removed, resized or moved, fillers included.
@@ -715,7 +717,7 @@ A change is judged as a release is, on its own routed layout:
   like the synchronizers of the RTL, and the port budgets of any changed port
   rerun.
 
-The masks of release 3.0 are recorded in a digest, ``runs/release3_layers.txt``,
+The masks of release 3.1 are recorded in a digest, ``runs/release31_layers.txt``,
 which is what ``make layer_digest`` writes (``build/scripts/layer_digest.txt``)
 from the final GDS and DEF of the release build. It holds one SHA-256 for each
 item below. Shapes, instances and wires are sorted and given in database
@@ -747,9 +749,9 @@ which it was written.
 
 ``make metal_only`` digests ``build/ruidoso/final.gds`` and
 ``build/ruidoso/final.def`` of your change and compares them with the digest
-of release 3.0 (set ``METAL_ONLY_REFERENCE`` for another). Every difference is
-printed, and the change passes only if each lies in Metal1 to Metal5 or Via1
-to Via4.
+of release 3.1 (set ``METAL_ONLY_REFERENCE`` for another, such as release
+3.0's ``runs/release3_layers.txt``). Every difference is printed, and the
+change passes only if each lies in Metal1 to Metal5 or Via1 to Via4.
 
 .. list-table::
    :header-rows: 1
@@ -771,7 +773,7 @@ to Via4.
 A failing line names the layer, cell, master or net that differs, but not the
 shape, because the digest holds hashes only. You can find the shape by an XOR
 of the two GDS files on that layer. Note that the comparison is only as good
-as the reference, so the release 3.0 build must itself pass ``make
+as the reference, so the release 3.1 build must itself pass ``make
 metal_only`` before the digest is used for a change.
 
 ``make metal_only-selftest`` compares damaged copies of the build with the
@@ -781,8 +783,7 @@ a standard cell's definition, a component moved in the DEF, a supply stripe
 moved in the DEF, and a truncated GDS, which cannot be read. A square added on
 Metal3 and an extra Via2 must pass.
 
-The spares check, as written for release 3.0, fails on a spare whose pins are
-no longer tied and open. A change must list the spares that it uses and hold
+The spares check fails on a spare whose pins are no longer tied and open. A change must list the spares that it uses and hold
 the remaining spares to the same rules. That list is not yet in the
 repository.
 
@@ -852,7 +853,7 @@ Netlists and parasitics
 
 ``ruidoso_physical.v`` holds every instance of the layout. ``ruidoso.v`` leaves
 out the cells that have no logic: row fill, antenna diodes, bond pads, pad ring
-fill and the corner cells (160,808 instances of 13 cells). The supply pads stay
+fill and the corner cells (166,369 instances of 13 cells). The supply pads stay
 in both, because they carry the die's supply ports. The layout has no decap
 cells.
 
@@ -931,13 +932,11 @@ output, the group of each scan clock, the two test control pins and the reset,
 which reaches every flop directly in test mode. ``make pinout`` renews the
 committed tables after a layout change.
 
-The package of the release 3.0 run, built at commit ``db90d52``, leaves the
-test use of pads 5 and 8 (scan in 1 and 2) blank in its ``pinout.csv``,
-because the generator then followed only buffers from a pad and repair put a
-pair of inverters on those two nets. The generator now follows inverters too,
-and on the release layout it gives the committed tables exactly. Take the
-test use from the committed tables. The pinout check compares the order of
-the pads alone, so it did not see the blank entries.
+On the release 3.1 layout the generated ``pinout.csv`` equals the committed
+tables. The package of release 3.0 leaves the test use of pads 5 and 8 (scan
+in 1 and 2) blank in its ``pinout.csv``, so take the test use of that release
+from the committed tables. Note that the pinout check compares the order of
+the pads alone and does not read the test use.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -946,12 +945,12 @@ The drop is solved for each case at the typical corner at 1.25 times its power,
 with the core grid fed only at the five core pad pairs through the pad row's
 rails, and held to 2% on each rail. Full load takes the power of each instance
 at the testbench's sustained workload, as the sign-off power check lists it
-(40.3 mW, of which the core grid carries 38.8 mW). Each shift group toggles its
+(39.9 mW, of which the core grid carries 38.5 mW). Each shift group toggles its
 own flops at 50% data activity as if clocked at 100 MHz, with the other groups
 idle. Each map shows the largest drop in every 5 µm square, with the worst pin
 circled.
 
-.. list-table:: Static drop of the release 3.0 layout, at 1.25 times the power
+.. list-table:: Static drop of the release 3.1 layout, at 1.25 times the power
    :header-rows: 1
    :widths: 22 14 16 16 32
 
@@ -961,33 +960,33 @@ circled.
      - ``VSS`` (mV, %)
      - Worst place, ``VDD`` and ``VSS`` (µm)
    * - Full load
-     - 48.5
-     - 4.08, 0.34
-     - 4.50, 0.38
-     - (1572, 1667), (1565, 1671)
+     - 48.1
+     - 3.70, 0.31
+     - 3.57, 0.30
+     - (1628, 2506), (1617, 2510)
    * - Shift group 0
-     - 50.5
-     - 5.00, 0.42
-     - 4.72, 0.39
-     - (1553, 941), (1563, 1081)
+     - 50.0
+     - 4.76, 0.40
+     - 4.51, 0.38
+     - (1520, 964), (1509, 967)
    * - Shift group 1
-     - 75.8
-     - 4.99, 0.42
-     - 4.50, 0.38
-     - (2121, 1674), (1570, 1678)
+     - 77.8
+     - 5.41, 0.45
+     - 5.11, 0.43
+     - (816, 2053), (1564, 2488)
    * - Shift group 2
-     - 72.4
-     - 6.42, 0.54
-     - 5.78, 0.48
-     - (816, 1916), (1317, 2668)
+     - 74.6
+     - 6.69, 0.56
+     - 6.05, 0.50
+     - (815, 1916), (814, 1913)
    * - Shift group 3
      - 2.8
-     - 0.77, 0.06
-     - 0.79, 0.07
-     - (2634, 2468), (2602, 2457)
+     - 0.71, 0.06
+     - 0.69, 0.06
+     - (2653, 2469), (2778, 2374)
 
 The sign-off drop check on the same layout feeds the grid at the bond pads
-themselves and gives 0.270% (3.24 mV) on ``VDD`` and 0.254% (3.05 mV) on
+themselves and gives 0.259% (3.10 mV) on ``VDD`` and 0.244% (2.92 mV) on
 ``VSS`` at the unscaled workload power. The SRAMs and the keep-out carry no
 standard cells and stay blank in the maps.
 
@@ -995,8 +994,8 @@ Checks
 ~~~~~~
 
 ``make check_handoff`` runs four checks, and ``make check_handoff_selftest``
-shows that each of them fails on a damaged input. A check that can't run
-fails.
+gives each of them a damaged input, on which it must fail with the fault
+found. A check that can't run fails.
 
 .. list-table::
    :header-rows: 1
@@ -1024,17 +1023,22 @@ fails.
        (*Ruidoso-IWF specification*, section Pads), in that order
      - Two RMII pads exchanged
 
-On the release 3.0 layout, with the sign-off run of the same build, all four
+On the release 3.1 layout, with the sign-off run of the same build, all four
 checks passed. The core netlist was proved equal to the core's RTL, both
 netlists of the die were proved equal to the RTL with it, and the pinout check
 found the 79 pads in the specification's order. The 18 slack figures were all
-within 2 ps of the sign-off report, for example 0.2910 ns of setup in
-``func`` at the slow corner against 0.2929 ns and 0.0923 ns of hold at the
-fast corner against 0.0922 ns. The four self-tests were not run on the release
-3.0 build. They were last run on the layout of commit 9edb0bb, where they took
-105 s.
+within 1 ps of the sign-off report, for example 0.2005 ns of setup in
+``func`` at the slow corner against 0.2008 ns and 0.0942 ns of hold at the
+fast corner against 0.0941 ns.
 
-.. list-table:: Routed netlist of the release 3.0 layout, and the model's difference from it, derated, in ns
+The self-tests were run on a copy of the release 3.1 build and took 494 s.
+The slack, Liberty and pinout self-tests failed on their damaged inputs, as
+they must. The equivalence self-test fails. On the damaged netlist the
+equivalence check ended undecided after 469 s, with no difference found, so
+the self-test does not show that this check finds a damaged netlist. The
+damaged netlist did not pass either, because an undecided proof fails.
+
+.. list-table:: Routed netlist of the release 3.1 layout, and the model's difference from it, derated, in ns
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -1043,33 +1047,33 @@ fast corner against 0.0922 ns. The four self-tests were not run on the release
      - typ_1p20V_25C
      - fast_1p32V_m40C
    * - ``e1_tx_data[0]`` clock to output, late
-     - 8.790, 0.000
-     - 5.449, +0.001
-     - 3.735, +0.001
+     - 9.028, 0.000
+     - 5.583, +0.001
+     - 3.813, +0.001
    * - ``e1_tx_data[0]`` clock to output, early
-     - 7.752, -0.007
-     - 4.630, 0.000
-     - 3.073, 0.000
+     - 7.979, -0.007
+     - 4.759, 0.000
+     - 3.147, 0.000
    * - ``e1_tx_clk`` clock to output, late
-     - 8.510, 0.000
-     - 5.334, 0.000
-     - 3.697, 0.000
+     - 8.621, 0.000
+     - 5.380, 0.000
+     - 3.704, 0.000
    * - ``e1_tx_clk`` clock to output, early
-     - 7.289, -0.006
-     - 4.388, 0.000
-     - 2.962, 0.000
+     - 7.394, -0.007
+     - 4.432, -0.001
+     - 2.969, 0.000
    * - ``rmii_rxd[0]`` setup slack
-     - 16.896, -0.008
-     - 17.845, 0.000
-     - 18.398, 0.000
+     - 17.053, -0.007
+     - 17.948, 0.000
+     - 18.474, 0.000
    * - ``rmii_rxd[0]`` hold slack
-     - 1.144, 0.000
-     - 0.679, 0.000
-     - 0.445, 0.000
+     - 1.053, 0.000
+     - 0.618, 0.000
+     - 0.396, 0.000
    * - ``core_clk`` minimum period
-     - 8.275, 0.000
-     - 5.048, 0.000
-     - 3.370, 0.000
+     - 8.366, 0.000
+     - 5.282, 0.000
+     - 3.676, 0.000
 
 The check gives both netlists the same board constraints: the functional clocks
 and uncertainties, test mode and scan enable held low, an ``sg13g2_buf_8``
@@ -1107,8 +1111,8 @@ flops and power grid, global placement with chain stitching, and detailed
 placement. ``make final`` adds the clock trees, global and detailed routing
 with a repair round on the extracted wires, fill, the seal ring and the GDS.
 ``make handoff`` then writes the views above, and ``make check_handoff``
-checks them against a sign-off run of the same layout. The two took 149 s
-together on the release 3.0 build, whose sign-off run had already written the
+checks them against a sign-off run of the same layout. The two took 134 s
+together on the release 3.1 build, whose sign-off run had already written the
 slow and fast parasitics. ``make
 views`` and ``make check_views`` write and check the timing models alone.
 ``make ci`` runs the functional checks, the flow through global placement, the
@@ -1139,7 +1143,7 @@ Your host software must keep to these limits:
 Not signed off
 --------------
 
-The design is not signed off. The sign-off of the release 3.0 layout ends
+The design is not signed off. The sign-off of the release 3.1 layout ends
 ``SIGNOFF OPEN`` with one item failing, and the open items stand in the
 sign-off's list of pending misses:
 
@@ -1147,16 +1151,17 @@ sign-off's list of pending misses:
   each net's pin lies on its bond pad's TopMetal2 at the die edge. The nets
   have no wire above Metal5. The project's signal layer check stands in for
   this item: it reads every signal wire and via of the final layout and finds
-  none above Metal5 on the release 3.0 layout. The item is a fault of
+  none above Metal5 on the release 3.1 layout. The item is a fault of
   the check, and nothing is signed off while it stands.
 * The testbench misses the sign-off's 40 s budget. Its eleven runs simulate
-  35.75 ms of chip time and took 209 s together in the sign-off of the release
-  3.0 layout, where all eleven pass on the RTL, and in the gatesim check on
+  35.8 ms of chip time and took 225 s together in the sign-off of the release
+  3.1 layout, where all eleven pass on the RTL, and in the gatesim check on
   the synthesized and the final netlist from four starts each, 88 runs in
   all.
 
-The kit's extra DRC decks are not run. On the release 3.0 layout the main and
-density decks pass with no marker, and LVS passes 25 of 25 items. No run with
+Sign-off leaves out the kit's extra DRC decks, which ``make extra_drc`` runs
+on their own. On the release 3.1 layout the main and density decks pass with
+no marker, and LVS passes 25 of 25 items. No run with
 the release bars was made on this layout. On release 1.0 that run ended
 ``SIGNOFF FAIL`` on the routing item alone, since a release allows no open
 item (run record *Closure and release 1.0*).
