@@ -1801,9 +1801,9 @@ scaled by the same factor from the rule of the Resequencer window section.
 Every transmit line runs at the E1 rate.
 
 The sign-off gives the testbench 40 s, and it misses that budget by far. The
-eleven runs simulate 35.4 ms of chip time and took 442 s together in the
-sign-off of the release 1.0 layout (run record *Closure and release 1.0*), at
-about 80 µs of chip time per second of simulation. The two delay
+eleven runs simulate 35.8 ms of chip time and took 225 s together in the
+sign-off of the release 3.1 layout (run record *Release 3.1*), at about
+160 µs of chip time per second of simulation. The two delay
 phases of ``skew`` alone need about 7 ms at the E1 rate, and reading all 128
 counters takes about 0.86 ms, because every request and reply is a minimum
 Ethernet frame.

@@ -5,61 +5,74 @@ Ruidoso-IWF joins sixteen E1 links, grouped in up to eight multilink PPP bundles
 packets and sends them as VLAN-tagged frames, and it cuts frames from Ethernet into fragments over
 the member links of their bundle. A host configures it with frames of EtherType 0x88B5. The chip
 is one flat level, `ruidoso`, in IHP SG13G2 with 79 pads and ten 512x32 SRAMs, clocked at
-116.736 MHz (8.566 ns), 57 times the E1 bit rate. Release 3.0, the one that this tree builds, is
-the next base layer: release 2.0's function, with clock gates and 40.26 mW at the sustained
-workload, plus a fix of the first line bit after a datapath reset and 78 groups of spare cells,
-so that the next change can be made in the metal layers alone.
+116.736 MHz (8.566 ns), 57 times the E1 bit rate. Release 3.1, the one that this tree builds, is
+release 3.0's function with two mends of the resequencer: a peer that restarts its numbering while
+a fragment is still on another link is followed at once, and a `BUNDLE_TIMER` written below the
+time already waited expires at once. It is a new layout with 76 groups of spare cells and draws
+39.92 mW at the sustained workload.
 
-<img src="doc/images/routed.png" alt="Routed layout of release 3.0" width="320">
+<img src="doc/images/routed.png" alt="Routed layout of release 3.1" width="320">
 
-## Release 3.0
+## Release 3.1
 
-Release 3.0 is commit `db90d52`, with the documents and records that follow it (none of the later
+Release 3.1 is commit `ba645e5`, with the documents and records that follow it (none of the later
 commits changes the RTL, the constraints or the layout flow). Its figures come from the release
 run, a clean checkout of that commit with an empty build folder: `make final THREADS=8`, `make
 signoff THREADS=8 SIGNOFF_JOBS=12` with `--record`, and `make handoff check_handoff` (run record
-*Release 3.0*). The kit's extra DRC rules ran once in a run of their own (`make extra_drc`).
+*Release 3.1*). The kit's extra DRC rules ran in a run of their own (`make extra_drc`).
 
-| Target | Required | Release 3.0 (`db90d52`) | Release 2.0 (`e0eaf49`) | Releases 1.1 (`e5917c3`) and 1.0 (`eb44f44`) |
-|---|---|---|---|---|
-| Power at the sustained workload (`power_mw`) | at most 60 mW | 40.26 mW | 39.98 mW | 86.58 mW |
-| Setup, slow corner, `func` / `capture` / `shift` | slack ≥ 0 | +0.293 / +1.091 / +1.091 ns | +0.438 / +1.739 / +1.740 ns | +0.259 / +1.414 / +1.414 ns |
-| Hold, every mode and corner | slack ≥ 0 | +0.092 ns (fast) | +0.095 ns | +0.098 ns |
-| Clock insertion from the pad, skew (`core_clk`, slow) | 3.5 ns, 0.6 ns | 3.073 ns, 0.409 ns | 3.083 ns, 0.478 ns | 2.748 ns, 0.357 ns |
-| Cells, registers (sign-off's count, synthesis) | 96,000 at most | 64,870, 17,759 | 64,865, 17,759 | 76,781 (1.0) and 76,784 (1.1), 17,791 |
-| Spare cells | groups within reach of every logic cell | 78 groups, 1,638 spares, 1.42% of the cell area, each kind within 369 µm (reach 400 µm) | none | none |
-| Utilization at global placement of the freeze netlist, die | 53 ± 1%, 3,145 µm square | 52.77%, die unchanged | 52.19% | 53.23% |
-| Hold buffers | under 8% of cell area | 0.96% | 1.13% | 0.87% |
-| E1 transmit pin spread | 5 ns | 2.110 ns slow, 1.055 ns fast | 1.947 ns, 1.026 ns | 2.233 ns, 1.167 ns |
-| Static IR, full load / each shift group | 1.6% / 2% | 0.270% / at most 0.535% | 0.265% / at most 0.468% | 0.51% / 0.537% |
-| Cycles per line bit | 56.5 to 57.0 | 57 | 57 | 57 |
-| Bench, coverage, mutants | 12 runs at most; 90%; 85% and 70% | 11 runs pass (209 s); 98.45% and 97.57%; 28 of 30 and 18 of 20 | pass (159 s); 98.45%, 97.57%; 28/30, 18/20 | pass (402 s); 98.46%, 97.57%; 28/30, 18/20 |
-| DRC, LVS, equivalence | clean | 0 markers, and 0 with the extra rules; 25 of 25; `equiv` and `rtl` pass | 0 markers (extra rules left out), 25 of 25, pass | same as 2.0 |
-| Scan flush (8 chains, slow and fast delays), reset check with gate enables | pass | pass; 2,163 gate enables known after reset | pass | pass |
-| Engine proofs (`make gate_proof`, `make edge_proof`) | pass | both pass | gate proof passes | n/a |
+The mend did not fit release 3.0's spare cells: it replaces eight tests of equality by eight
+12-bit comparisons at or above a limit, 285 more cells in synthesis against the 420 spares of the
+resequencer's 20 groups, so release 3.1 is a new base layer (run record *Release 3.1*). It leaves
+no ECO or metal-change script behind. The comparison of a layout's masks with release 3.0's,
+`make metal_only METAL_ONLY_REFERENCE=runs/release3_layers.txt`, runs at any commit; by default
+`make metal_only` now compares with release 3.1's digest, `runs/release31_layers.txt`.
 
-**Release 3.0 is not signed off.** Its whole sign-off run ends `SIGNOFF OPEN`, 28 checks passed,
-open only on the routing check's layer item, the tool row that every release has listed. The
-goals pass, and so does every project check and hand-off check. `make release` (the release bars)
-was not run, and would fail on that row as release 1.0's did. Open, besides that row:
+| Target | Required | Release 3.1 (`ba645e5`) | Release 3.0 (`db90d52`) | Release 2.0 (`e0eaf49`) | Releases 1.1 (`e5917c3`) and 1.0 (`eb44f44`) |
+|---|---|---|---|---|---|
+| Power at the sustained workload (`power_mw`) | at most 60 mW | 39.92 mW | 40.26 mW | 39.98 mW | 86.58 mW |
+| Setup, slow corner, `func` / `capture` / `shift` | slack ≥ 0 | +0.201 / +1.402 / +1.402 ns | +0.293 / +1.091 / +1.091 ns | +0.438 / +1.739 / +1.740 ns | +0.259 / +1.414 / +1.414 ns |
+| Hold, every mode and corner | slack ≥ 0 | +0.094 ns (fast) | +0.092 ns | +0.095 ns | +0.098 ns |
+| Clock insertion from the pad, skew (`core_clk`, slow) | 3.5 ns, 0.6 ns | 3.343 ns, 0.552 ns | 3.073 ns, 0.409 ns | 3.083 ns, 0.478 ns | 2.748 ns, 0.357 ns |
+| Cells, registers (sign-off's count, synthesis) | 96,000 at most | 65,155, 17,759 | 64,870, 17,759 | 64,865, 17,759 | 76,781 (1.0) and 76,784 (1.1), 17,791 |
+| Spare cells | groups within reach of every logic cell | 76 groups, 1,596 spares, 1.38% of the cell area, each kind within 314 µm (reach 400 µm) | 78 groups, 1,638 spares, 1.42%, within 369 µm | none | none |
+| Utilization at global placement, die | 53 ± 1%, 3,145 µm square | 52.73%, die unchanged | 52.77% | 52.19% | 53.23% |
+| Hold buffers | under 8% of cell area | 1.42% | 0.96% | 1.13% | 0.87% |
+| E1 transmit pin spread | 5 ns | 2.098 ns slow, 1.068 ns fast | 2.110 ns, 1.055 ns | 1.947 ns, 1.026 ns | 2.233 ns, 1.167 ns |
+| Static IR, full load / each shift group | 1.6% / 2% | 0.259% / at most 0.557% | 0.270% / at most 0.535% | 0.265% / at most 0.468% | 0.51% / 0.537% |
+| Cycles per line bit | 56.5 to 57.0 | 57 | 57 | 57 | 57 |
+| Bench, coverage, mutants | 12 runs at most; 90%; 85% and 70% | 11 runs pass (225 s); 98.45% and 97.57%; 29 of 30 and 18 of 20 | pass (209 s); 98.45%, 97.57%; 28/30, 18/20 | pass (159 s); same; 28/30, 18/20 | pass (402 s); 98.46%, 97.57%; 28/30, 18/20 |
+| DRC, LVS, equivalence | clean | 0 markers (the extra rules' run had not ended at this commit); 25 of 25; `equiv` and `rtl` pass | 0 markers, and 0 with the extra rules; 25 of 25; pass | 0 markers (extra rules left out), 25 of 25, pass | same as 2.0 |
+| Scan flush (8 chains, slow and fast delays), reset check with gate enables | pass | pass; 2,163 gate enables known after reset | pass | pass | pass |
+| Engine proofs (`make gate_proof`, `make edge_proof`) | pass | both pass | both pass | gate proof passes | n/a |
 
-- `bench_time` (209 s against 40 s) and `pool_2ms_worst_alignment` (N1), both in
+**Release 3.1 is not signed off.** Its whole sign-off run ends `SIGNOFF OPEN`, 28 checks passed,
+open only on the routing check's layer item, the tool row that every release has listed, which
+sign-off 1.6d, the newest on this machine, gave again. The goals pass, and so does every project
+check and hand-off check. `make release` (the release bars) was not run, and would fail on that
+row as release 1.0's did. Open, besides that row:
+
+- `bench_time` (225 s against 40 s) and `pool_2ms_worst_alignment` (N1), both in
   `signoff/pending`.
-- Mutant survivors 4, 9, 91 and 94: 4 is proved equal only as the descriptor memory takes its
-  word, 9 shows at the link queues' outputs but no pin-level test was found, and the miters of 91
-  and 94 gave no answer (run record *Mutant survivors*).
-- Review findings R1 (no trial metal-only change timed in sign-off) and R2, R5 to R8, R17 and
-  R18 (section Release 3.0 of the review table), and R20: the pool writer can stall over 1,100
-  cycles while it returns aborted chains, longer than the 240-cycle round that keeps a receiving
-  engine from overrunning its word, and no run tests that case.
+- Mutant survivors 9, 91 and 94: 9 shows at the link queues' outputs but no pin-level test was
+  found, and the miters of 91 and 94 gave no answer (run record *Mutant survivors*). Survivor 4
+  of release 3.0 is now set aside by sign-off's own rule.
+- Review findings R1 (no metal-only change timed in sign-off; the first change took a new layout),
+  R2, R5 to R8, R17, R18 and R20 (section Release 3.0 of the review table), and F3 and F4 of
+  release 3.1: the second phase of `+test=skew` lies outside the lossless region's new window
+  condition, and the models' case M5 has no directed test.
+- The hand-off equivalence check's self-test fails on release 3.1's build: on its damaged
+  netlist the equivalence checker ends undecided (out of budget at 443 s), where on release 3.0's
+  build it found the difference in 105 s (`handoff_equivalence_selftest` in `signoff/pending`).
+  The check itself passes on both hand-off netlists.
 - No capture patterns were generated for any release.
 
-`.ci/run` on a clean clone of `ca56f3d`, with an empty home folder, passed all 13 steps in 713 s
-on 15 cores (2,480 s on `d2c8672` while the release run shared the machine).
+`.ci/run` on a clean clone of `ac5662b`, with an empty home folder, passed all 13 steps in 693 s
+on 15 cores, while the extra DRC run shared the machine.
 
-Release 2.0 builds from commit `e0eaf49` (`make final`, `make signoff`, `make handoff
-check_handoff`), and releases 1.0 and 1.1 from commit `e5917c3` (`make final`, then `make eco1`).
-Each checkout holds its own RTL, bench, flow and records.
+Release 3.0 builds from commit `db90d52`, release 2.0 from commit `e0eaf49` (`make final`, `make
+signoff`, `make handoff check_handoff`), and releases 1.0 and 1.1 from commit `e5917c3` (`make
+final`, then `make eco1`). Each checkout holds its own RTL, bench, flow and records.
 
 ## Release 1.0 and 1.1 targets and results
 
@@ -160,26 +173,22 @@ check_handoff` writes and checks both packages (release 1.1's in `build/eco1/han
 
 ## Closed and open
 
-Closed in release 3.0:
+Closed in release 3.1:
 
-- The receive edge fix (review finding G10), proved by `make edge_proof` and covered by bench
-  runs that release every reset with the line clock high; `+test=domains` fails on release 2.0's
-  RTL.
-- Spare cells: the plan (specification, section Spare cells; integration notes, sections Spare
-  cells and Metal-only changes), the placement script, the spare check with its self-test, and
-  the layer digest of release 3.0 (`runs/release3_layers.txt`) with `make metal_only` and its
-  self-test for the next change.
-- Review finding E2 (refused register requests at the frame rate), in `+test=skew`.
-- The engine equivalence's self-test, which now fails with a counterexample on a receive engine
-  without one term of its clock request.
-- The kit's extra DRC rules, run once on release 3.0's layout with no marker.
-- The clock power by level, in the run record *Release 3.0*.
-- The release 3.0 review (findings R1 to R19) in the review table.
+- The resequencer's pending return to learning now stands across a store, and its loss timer
+  expires at any count at or above `BUNDLE_TIMER`, in the RTL and in both models; `+test=model`
+  plays both faults and fails on release 3.0's RTL.
+- The documents' three statements that the chip did not meet (a datapath reset's transmit pins,
+  the first RMII frame after a chip reset, the receive window condition) and eleven gaps, in the
+  interface, the specification and the integration notes.
+- Flow steps that keep register clock pins sharp where repair or the router stretches a leaf wire,
+  and the SRAM column gap closed where it meets a back-to-back gap, so that every logic cell stays
+  within reach of the spares.
 
 Open (each with its figure in `signoff/pending`, the review table or the run records): the
 routing check's layer item (a tool item), the bench time, the pool's worst alignment at 2 ms,
-the four mutant survivors, review findings R1, R2, R5 to R8, R17, R18 and R20, and capture
-patterns.
+the three mutant survivors, review findings R1, R2, R5 to R8, R17, R18, R20, F3 and F4, the
+hand-off equivalence self-test, and capture patterns.
 
 ## Using the repository
 
@@ -201,7 +210,7 @@ pictures) and, for `make model` only, rumur. Paths come from `PDK_ROOT` (the IHP
 | `make extra_drc` | The kit's extra DRC rules on the final GDS, in a sign-off run of their own |
 | `make edge_proof edge_proof-selftest` | The proof that a receive engine takes a bit only for a real line clock edge after every reset, and its self-test on release 2.0's engine |
 | `make spares spares-selftest` | The spare cell groups of the final layout against the plan, and the check's self-test |
-| `make layer_digest metal_only metal_only-selftest` | The digest of the final layout's layers, cells, components and supply wiring, its comparison with release 3.0 for a metal-only change, and the comparison's self-test |
+| `make layer_digest metal_only metal_only-selftest` | The digest of the final layout's layers, cells, components and supply wiring, its comparison with release 3.1 for a metal-only change, and the comparison's self-test |
 | `make mutant_proof mutant_trace mutant_scenario` | The miter proof of survivor 4, the counterexamples of survivors 4 and 9, and survivor 9's plain case, each with a self-test (`-selftest`) |
 | `make mutant_open` | The miters of survivors 91 and 94, which fail while they have no answer |
 | `make model` | The two resequencer protocol models (outside CI) |
