@@ -154,8 +154,11 @@ on the synthesized and the final netlist (22 of 22).
 Extra DRC rules
 ---------------
 
-See the section of the same name in *Release 3.0* for the configuration. The run on the release
-run's own GDS is recorded in the closing lines of this record.
+``make extra_drc SIGNOFF_JOBS=2`` ran on the release run's own GDS, with the configuration that
+*Release 3.0* describes. Its main, density, wells, front-end and back-end decks had ended by
+13:31, and part 0 of the extra rules, which took 4,827 s on release 3.0, was still running after
+2 h 10 min, while the sign-off run, the hand-off and CI shared the machine. The records were
+committed without its result, so the extra rules are unchecked on release 3.1.
 
 Unchecked
 ---------
@@ -165,6 +168,9 @@ Unchecked
   table, F3).
 - Case M5 of the models has no directed test (review table, F4).
 - No metal-only change has yet been timed in sign-off (review table, R1).
+- The kit's extra DRC rules had not ended on release 3.1's GDS (section Extra DRC rules).
+- The hand-off equivalence self-test ends undecided on its damaged netlist of release 3.1
+  (``signoff/pending``, ``handoff_equivalence_selftest``).
 - No capture patterns exist.
 
 Tables

@@ -19,7 +19,8 @@ Release 3.1 is commit `ba645e5`, with the documents and records that follow it (
 commits changes the RTL, the constraints or the layout flow). Its figures come from the release
 run, a clean checkout of that commit with an empty build folder: `make final THREADS=8`, `make
 signoff THREADS=8 SIGNOFF_JOBS=12` with `--record`, and `make handoff check_handoff` (run record
-*Release 3.1*). The kit's extra DRC rules ran in a run of their own (`make extra_drc`).
+*Release 3.1*). The kit's extra DRC rules were started in a run of their own (`make extra_drc`)
+and had not ended when these records were committed, so they are unchecked on release 3.1.
 
 The mend did not fit release 3.0's spare cells: it replaces eight tests of equality by eight
 12-bit comparisons at or above a limit, 285 more cells in synthesis against the 420 spares of the
@@ -42,7 +43,7 @@ no ECO or metal-change script behind. The comparison of a layout's masks with re
 | Static IR, full load / each shift group | 1.6% / 2% | 0.259% / at most 0.557% | 0.270% / at most 0.535% | 0.265% / at most 0.468% | 0.51% / 0.537% |
 | Cycles per line bit | 56.5 to 57.0 | 57 | 57 | 57 | 57 |
 | Bench, coverage, mutants | 12 runs at most; 90%; 85% and 70% | 11 runs pass (225 s); 98.45% and 97.57%; 29 of 30 and 18 of 20 | pass (209 s); 98.45%, 97.57%; 28/30, 18/20 | pass (159 s); same; 28/30, 18/20 | pass (402 s); 98.46%, 97.57%; 28/30, 18/20 |
-| DRC, LVS, equivalence | clean | 0 markers (the extra rules' run had not ended at this commit); 25 of 25; `equiv` and `rtl` pass | 0 markers, and 0 with the extra rules; 25 of 25; pass | 0 markers (extra rules left out), 25 of 25, pass | same as 2.0 |
+| DRC, LVS, equivalence | clean | 0 markers (extra rules not ended, unchecked); 25 of 25; `equiv` and `rtl` pass | 0 markers, and 0 with the extra rules; 25 of 25; pass | 0 markers (extra rules left out), 25 of 25, pass | same as 2.0 |
 | Scan flush (8 chains, slow and fast delays), reset check with gate enables | pass | pass; 2,163 gate enables known after reset | pass | pass | pass |
 | Engine proofs (`make gate_proof`, `make edge_proof`) | pass | both pass | both pass | gate proof passes | n/a |
 
@@ -65,6 +66,7 @@ row as release 1.0's did. Open, besides that row:
   netlist the equivalence checker ends undecided (out of budget at 443 s), where on release 3.0's
   build it found the difference in 105 s (`handoff_equivalence_selftest` in `signoff/pending`).
   The check itself passes on both hand-off netlists.
+- The kit's extra DRC rules have no result on release 3.1.
 - No capture patterns were generated for any release.
 
 `.ci/run` on a clean clone of `ac5662b`, with an empty home folder, passed all 13 steps in 693 s
@@ -188,7 +190,7 @@ Closed in release 3.1:
 Open (each with its figure in `signoff/pending`, the review table or the run records): the
 routing check's layer item (a tool item), the bench time, the pool's worst alignment at 2 ms,
 the three mutant survivors, review findings R1, R2, R5 to R8, R17, R18, R20, F3 and F4, the
-hand-off equivalence self-test, and capture patterns.
+hand-off equivalence self-test, the extra DRC rules on release 3.1, and capture patterns.
 
 ## Using the repository
 
