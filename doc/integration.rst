@@ -1161,7 +1161,8 @@ sign-off's list of pending misses:
 
 Sign-off leaves out the kit's extra DRC decks, which ``make extra_drc`` runs
 on their own. On the release 3.1 layout the main and density decks pass with
-no marker, and LVS passes 25 of 25 items. No run with
+no marker, and LVS passes 25 of 25 items. The extra decks have no result on
+that layout: their run had not ended when the release was recorded. No run with
 the release bars was made on this layout. On release 1.0 that run ended
 ``SIGNOFF FAIL`` on the routing item alone, since a release allows no open
 item (run record *Closure and release 1.0*).
